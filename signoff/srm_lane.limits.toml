@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                     # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.3]
+
+# OUTLINE, at RTL freeze: the die that 52% utilization gives, with about 1% for rounding to rows and tracks
+[[goal]]
+figure = "die_area_um2"
+max = 10250

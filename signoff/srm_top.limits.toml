@@ -86,3 +86,9 @@ max = 0
 [[goal]]
 figure = "bench_idle_latency_cycles" # SACK block to scheduler update without contention
 max = 18
+
+# OUTLINE, at RTL freeze: one row of the translation and four lanes at their utilization, channels of at
+# most 12 um, the top's north strip, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 74500
