@@ -410,14 +410,14 @@ own_expect_failure = \
   for pattern in $(4); do grep -q "^FAIL .*$$pattern" $(2) || { echo "$(3) missed: $$pattern (see $(2))" >&2; exit 1; }; done; \
   echo "$(3) failed its input as expected:"; grep "^FAIL" $(2) | sed 's/^/  /' | head -8
 
-# The top's SPEF with every wire resistance a thousand times larger must miss setup
+# The top's SPEF with every wire resistance a thousand times larger must miss setup in both modes
 test_flat_timing: own_levels
 	@rm -rf $(OWN_TESTS)/flat_timing; mkdir -p $(OWN_TESTS)/flat_timing/levels
 	@cp -s $(OWN_EXPORT_DIR)/* $(OWN_TESTS)/flat_timing/levels/
 	@rm $(OWN_TESTS)/flat_timing/levels/srm_top.spef
 	@awk -f $(OWN_CASES)/flat_timing/resistive_top.awk $(OWN_EXPORT_DIR)/srm_top.spef > $(OWN_TESTS)/flat_timing/levels/srm_top.spef
 	@$(call own_expect_failure,$(MAKE) --no-print-directory own_flat_timing -o own_levels OWN_CORNERS=SS \
-	  OWN_RUNS="$(filter-out srm_top=%,$(OWN_RUNS))" OWN_EXPORT_DIR=$(OWN_TESTS)/flat_timing/levels OWN_DIR=$(OWN_TESTS)/flat_timing,$(OWN_TESTS)/flat_timing.log,flat_timing,setup/func/SS)
+	  OWN_RUNS="$(filter-out srm_top=%,$(OWN_RUNS))" OWN_EXPORT_DIR=$(OWN_TESTS)/flat_timing/levels OWN_DIR=$(OWN_TESTS)/flat_timing,$(OWN_TESTS)/flat_timing.log,flat_timing,setup/func/SS setup/shift/SS)
 
 # The lanes' clock nets with fifty times their resistance put the lane port flops off the mean. It needs a top
 # with a clock tree, from its latest checkpoint or from the run that OWN_RUNS names.

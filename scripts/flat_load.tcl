@@ -47,6 +47,16 @@ foreach {level instances} $::env(OWN_HIERARCHY) {
 link_design srm_top
 set_thread_count $::env(OWN_THREADS)
 
+# SCENES
+# Every scene is made before the parasitics are read, since parasitics read earlier stay with the default scene,
+# which the first define_scene replaces, and the later modes would be timed with pin loads alone
+set scenes {}
+foreach {mode sdc} $::env(OWN_MODES) {
+  set_mode $mode
+  define_scene ${mode}_$corner -mode $mode -liberty $libraries
+  lappend scenes $mode ${mode}_$corner
+}
+
 dict for {level source} $sources {
   lassign $source instances spef
   if {![llength $instances]} {
@@ -58,24 +68,6 @@ dict for {level source} $sources {
 if {[llength $estimated]} {
   puts "NOTE  parasitics of [join $estimated {, }] are estimates, not extraction"
 }
-
-# Every net that drives a load has parasitics, tie-offs aside
-with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-set bare {}
-foreach line [split $text \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin ne ""} {
-    if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-  } else {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} { lappend bare $name; continue }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { lappend bare $name }
-}
-verdict [expr {![llength $bare]}] "parasitics on every loaded net[expr {[llength $bare] ? ", none on [llength $bare]: [lrange $bare 0 4]" : ""}]"
 
 # CLOCK TREES
 # A level has a tree when no clock net of its own reaches more than a leaf's share of its registers. Clocks are
@@ -101,15 +93,35 @@ set ::clock_tree_built [expr {[llength $untreed] == 0}]
 if {!$::clock_tree_built} { puts "NOTE  clocks ideal: no clock tree at [join $untreed {, }]" }
 
 # MODES
-set scenes {}
+# The constraints come after the parasitics, so that the port budgets count from the extracted tree's mean arrival
 foreach {mode sdc} $::env(OWN_MODES) {
   read_sdc -mode $mode $sdc
-  define_scene ${mode}_$corner -mode $mode -liberty $libraries
-  lappend scenes $mode ${mode}_$corner
 }
 if {$::clock_tree_built} {
   foreach {mode scene} $scenes {
     set_mode $mode
     set_propagated_clock [all_clocks]
   }
+}
+
+# PARASITICS IN EVERY SCENE
+# Every net that drives a load has parasitics, tie-offs aside
+foreach {mode scene} $scenes {
+  set_scene $scene
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set bare {}
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    } else {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} { lappend bare $name; continue }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { lappend bare $name }
+  }
+  verdict [expr {![llength $bare]}] "parasitics on every loaded net in $scene[expr {[llength $bare] ? ", none on [llength $bare]: [lrange $bare 0 4]" : ""}]"
 }
