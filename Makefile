@@ -411,9 +411,14 @@ test_clock_latency: own_levels
 	@$(call own_expect_failure,$(MAKE) --no-print-directory own_clock_latency -o own_levels OWN_CORNERS=SS \
 	  OWN_RUNS="$(filter-out srm_lane=%,$(OWN_RUNS))" OWN_EXPORT_DIR=$(OWN_TESTS)/clock_latency/levels OWN_DIR=$(OWN_TESTS)/clock_latency,$(OWN_TESTS)/clock_latency.log,clock_latency,u_lane0.clk/SS.*port.flops)
 
-# A top with wide channels, a long outline and a thin strip, and a nearly empty lane
+# A top with wide channels, a long outline and a thin strip, a nearly empty lane, and the final lane with one
+# cell in forty taken out, which lies within 3 points of its target but not within 1
 test_floorplan_figures:
 	@mkdir -p $(OWN_TESTS)
+	@test -f "$(call own_def,srm_lane)" || { echo "no lane layout to thin out" >&2; exit 1; }
+	@awk -f $(OWN_CASES)/floorplan_figures/sparse_lane.awk $(call own_def,srm_lane) $(call own_def,srm_lane) > $(OWN_TESTS)/sparse_lane.def
+	@$(call own_expect_failure,$(MAKE) --no-print-directory own_floorplan_level-srm_lane \
+	  FIGURES_DEF=$(OWN_TESTS)/sparse_lane.def OWN_DIR=$(OWN_TESTS),$(OWN_TESTS)/floorplan_sparse_lane.log,floorplan_figures,utilization.*within.1.point)
 	@$(call own_expect_failure,$(MAKE) --no-print-directory own_floorplan_level-srm_top \
 	  FIGURES_DEF=$(OWN_CASES)/floorplan_figures/wide_top.def OWN_DIR=$(OWN_TESTS),$(OWN_TESTS)/floorplan_top.log,floorplan_figures,aspect channel.*u_lane2 north.strip)
 	@$(call own_expect_failure,$(MAKE) --no-print-directory own_floorplan_level-srm_lane \

@@ -1,8 +1,8 @@
 # TARGETS
-# The specification's figures, with the tolerances held here: utilization within 3 points, the outline
+# The specification's figures, with the tolerances held here: utilization within 1 point, the outline
 # within 0.2 of 2 to 1 and the strip within 3 um of the plan's 23.7 um; channels are held to 12 um exactly.
 set level $::env(DESIGN_NAME)
-set utilization_margin 3.0
+set utilization_margin 1.0
 set targets {
   srm_lane  {utilization 52}
   srm_xlate {utilization 54}
@@ -60,8 +60,9 @@ if {[dict exists $target utilization]} {
   } else {
     set utilization [expr {100.0 * $cell_area / $free}]
     verdict [expr {abs($utilization - [dict get $target utilization]) <= $utilization_margin}] \
-      [format "utilization %.1f%% (%.1f um2 of cells and taps over %.1f um2 free), target %s%% within %.0f points" \
-        $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] [dict get $target utilization] $utilization_margin]
+      [format "utilization %.1f%% (%.1f um2 of cells and taps over %.1f um2 free), target %s%% within %.0f point%s" \
+        $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] [dict get $target utilization] $utilization_margin \
+        [expr {$utilization_margin == 1 ? "" : "s"}]]
   }
 }
 
