@@ -20,7 +20,7 @@ help:
 
 # Every STAGE-LEVEL target runs STAGE with that level's settings alone, none left over from the level that
 # called it
-LEVEL_VARIABLES := $(sort $(shell sed -n 's/^export \([A-Z_0-9]*\) *=.*/\1/p' flow/srm_*.mk) \
+LEVEL_VARIABLES := $(sort $(shell sed -n 's/^export \([A-Z_0-9]*\) *[?:]*=.*/\1/p' flow/srm_*.mk) \
   VERILOG_FILES BLACKBOXES ADDITIONAL_LEFS ADDITIONAL_LIBS PARTITION_LEVELS)
 RUN_LEVEL = env $(addprefix -u ,$(LEVEL_VARIABLES)) $(MAKE) --no-print-directory
 
@@ -92,9 +92,11 @@ detail_place: global_place
 # Clock tree and routing stages, with the slow and the fast corner loaded together
 ROUTE_CORNERS := slow fast
 CLOCK_TREE_TCL ?= $(SCRIPTS_DIR)/clock_tree.tcl
+CLOCK_TREE_INPUTS ?=
 clock_tree: detail_place
 	@CHECKPOINT_IN=$(RESULTS_DIR)/6_detail_place.odb CORNERS="$(ROUTE_CORNERS)" \
-	  $(STAGE) 7_clock_tree layout $(CLOCK_TREE_TCL) $(RESULTS_DIR)/7_clock_tree.odb $(RESULTS_DIR)/6_detail_place.odb
+	  $(STAGE) 7_clock_tree layout $(CLOCK_TREE_TCL) $(RESULTS_DIR)/7_clock_tree.odb $(RESULTS_DIR)/6_detail_place.odb \
+	  $(CLOCK_TREE_INPUTS)
 	@grep -h "^Clock tree:" $(LOG_DIR)/7_clock_tree.log | tail -4
 
 repair_timing: clock_tree
@@ -152,6 +154,7 @@ views: final
 	    $(STAGE) views_$$corner layout $(SCRIPTS_DIR)/views.tcl $(RESULTS_DIR)/views/$(LEVEL)_$$corner.lib \
 	    $(RESULTS_DIR)/12_final.odb; \
 	  grep -h "^Views" $(LOG_DIR)/views_$$corner.log; \
+	  test -s $(RESULTS_DIR)/views/$(LEVEL)_$$corner.latency; \
 	done
 
 # Timing of the routed layout at both steppings' periods, slow and fast corners, with the cells on failing paths

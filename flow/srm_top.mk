@@ -51,8 +51,11 @@ export PLACE_DENSITY = 0.50
 
 # CLOCK TREE
 # clk and axi_clk are built in one session with LVT buffers on M4 to M7. The partitions' pins are clocked ahead
-# of the top's registers by the trees that their views give, and axi_clk is delayed to clk's mean latency.
+# of the top's registers by the trees that their views give, then delayed to their registers' mean latency, and
+# axi_clk is delayed to clk's mean latency.
 CLOCK_TREE_TCL = $(SCRIPTS_DIR)/top_clock_tree.tcl
+CLOCK_TREE_INPUTS = $(foreach level,$(PARTITION_LEVELS),$(PARTITION_BUILD)/$(level)/views/$(level)_SS.latency)
+export PARTITION_BUILD
 export CLOCK_PORT = clk
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L

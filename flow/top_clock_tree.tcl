@@ -39,6 +39,45 @@ while {$latency + $step / 2 < $reference} {
 puts [format "Clock tree: %d delay buffers ahead of axi_clk, %.1f ps against clk's %.1f ps at the slow corner" \
   $added $latency $reference]
 
+# PARTITION CLOCK DELAY
+# The builder clocks each partition pin by the longest path of the view's tree, so a partition with a wide
+# spread inside is clocked early. Each pin is delayed until its arrival plus the partition's mean register latency
+# comes within half a buffer of the top registers' mean at the slow corner, so that every level's port registers
+# stay close to the mean arrival of the whole design.
+proc pin_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clock at $pin" }
+  expr {($early + $late) / 2}
+}
+
+set reference [mean_clock_arrival clk slow]
+foreach inst [get_cells -filter "is_macro"] {
+  set name [get_full_name $inst]
+  set master [get_property $inst ref_name]
+  set file [open [file join $::env(PARTITION_BUILD) $master views ${master}_SS.latency]]
+  set inside [string trim [read $file]]
+  close $file
+  set latency [expr {[pin_arrival $name/clk] + $inside}]
+  set step 0.0
+  set added 0
+  while {$latency + $step / 2 < $reference} {
+    set pin_net [get_full_name [get_nets -of_objects [get_pins $name/clk]]]
+    set buffer_name [string map {/ _ . _ [ _ ] _} ${name}_clock_delay]
+    set buffer [insert_buffer -buffer_cell $::env(CTS_AXI_DELAY_BUFFER) -net $pin_net -load_pins [list $name/clk] \
+      -buffer_name $buffer_name -net_name $buffer_name]
+    set_dont_touch $buffer
+    detailed_placement
+    estimate_parasitics -placement
+    set next [expr {[pin_arrival $name/clk] + $inside}]
+    set step [expr {$next - $latency}]
+    if {$step <= 0} { error "a delay buffer at $name/clk added no latency" }
+    set latency $next
+    incr added
+  }
+  puts [format "Clock tree: %d delay buffers ahead of %s/clk, %.1f ps with its %.1f ps inside, against %.1f ps at the slow corner" \
+    $added $name $latency $inside $reference]
+}
+
 save_checkpoint 7_clock_tree
 
 # REPORTS
