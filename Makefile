@@ -272,7 +272,7 @@ test_xcheck:
 include tools/own_checks.mk
 
 .PHONY: own_checks own_levels own_flat_timing own_clock_latency own_floorplan own_floorplan_level own_slvt own_ir \
-  own_instance_diff own_scan_shift test_own_checks test_flat_timing test_clock_latency test_floorplan_figures \
+  own_flat_timing_b0_period own_instance_diff own_scan_shift test_own_checks test_flat_timing test_clock_latency test_floorplan_figures \
   test_slvt_share test_ir_drop_sum test_instance_diff test_scan_shift
 
 OWN_DIR := $(CURDIR)/build/own
@@ -286,9 +286,15 @@ own_def = $(patsubst %.odb,%.def,$(call own_checkpoint,$(1)))
 
 # Each check runs whole and prints its lines; the target fails at the end if a check failed
 own_checks:
-	@failed=""; for check in own_flat_timing own_clock_latency own_floorplan own_slvt own_ir own_scan_shift; do \
+	@failed=""; for check in own_flat_timing own_flat_timing_b0_period own_clock_latency own_floorplan own_slvt own_ir \
+	    own_scan_shift xcheck; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed" >&2; exit 1; fi
+
+# The A0 layouts timed flat at the B0 period as well, which shows what the B0 rounds start from
+own_flat_timing_b0_period: own_levels
+	@$(MAKE) --no-print-directory own_flat_timing -o own_levels OWN_PERIOD=1176.5 OWN_DIR=$(OWN_DIR)/period_1176.5 \
+	  OWN_EXPORT_DIR=$(OWN_EXPORT_DIR)
 
 # LEVELS FOR FLAT TIMING
 # Netlist and parasitics from one read of each level's latest checkpoint: extracted once it is routed, else
@@ -485,14 +491,17 @@ handoff_level: views
 
 .PHONY: signoff
 
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv
 SIGNOFF_LEVELS := srm_lane srm_xlate srm_top
+SIGNOFF_FLAGS ?=
 signoff:
 	@$(RUN_LEVEL) LEVEL=srm_lane views timing_routed pictures
 	@$(RUN_LEVEL) LEVEL=srm_xlate views timing_routed pictures
 	@$(RUN_LEVEL) LEVEL=srm_top final timing_routed pictures
 	@failed=""; \
 	  for level in $(SIGNOFF_LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || failed="$$failed $$level"; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level $(SIGNOFF_FLAGS) \
+	      || failed="$$failed $$level"; \
 	  done; \
 	  $(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
 	  if [ -n "$$failed" ]; then echo "signoff failed:$$failed" >&2; exit 1; fi
