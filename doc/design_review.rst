@@ -9,7 +9,9 @@ listed. The findings DR1 to DR12 come from that first review. A second review
 of the revised plan gave the cases R2-1 to R2-5. The fix of R2-2 changed the
 architecture, so the change itself was reviewed against the same cases (row
 CH1). Rows MC1, SY1 and TS1 are faults that the Murphi models, the first
-synthesis and the top's global route found in the plan.
+synthesis and the top's global route found in the plan. Rows FT1 and CL1 are
+faults that our own checks across the hierarchy found in A0, and RV1 to RV6
+come from a reading of the repository after the first sign-off.
 
 Short names in the last column (workload, append and so on) are runs of the
 top testbench ``srm_tb``. The other entries are runs of the flow, of sign-off,
@@ -215,3 +217,63 @@ of the four-state simulation or of the Murphi models (``make model``).
        12 um and the outline at 1.85 to 1.
      - top global route of run R6, no overflow, congestion map in the run
        records
+   * - FT1
+     - Flat timing across the levels showed shift-mode hold misses of
+       -65.2 ps (SS) and -64.6 ps (FF) that the top's own sign-off did not
+       show. The flat session read the parasitics before it made its scenes,
+       so the shift scene was timed with pin loads alone (clock input 1.6 fF
+       against 14.5 fF in func) and its clk tree arrived about 150 ps early.
+     - serious (for the check)
+     - The scenes are made first and the parasitics read into all of them;
+       every scene is checked for parasitics. The design was not at fault.
+     - flat timing (run R7), its resistive-top case now failing shift setup
+       too
+   * - CL1
+     - Translation's port registers arrived 39.3 ps from the flat mean clock
+       arrival at SS (limit 30 ps), since the top's tree clocked each
+       partition pin by the longest path of its view's tree.
+     - moderate
+     - Each partition pin is delayed until its arrival plus the partition's
+       mean register latency meets the top's register mean.
+     - clock arrival across the levels (run R7: 24.3 ps)
+   * - RV1
+     - The Makefile named the equivalence checker's build folder and read
+       its difference message.
+     - minor
+     - The equivalence targets stand in the tool layer's make include.
+     - ``make check`` (equivalence and its bad-gate case)
+   * - RV2
+     - The lane's bench left four mutants alive, and no document named them.
+     - moderate
+     - None of the four can be seen at a port in a legal sequence; each is
+       named with its reason in the plan (Verification, Lane mutants) and
+       listed in the README as a weakness.
+     - lane sign-off, mutants (28 of 30 and 18 of 20)
+   * - RV3
+     - The floorplan figures accepted utilization within 3 points of 52% and
+       54%, which would pass a lane at 49%.
+     - minor
+     - The final utilization is held to 1 point.
+     - floorplan figures and its thinned-lane case (49.9% fails)
+   * - RV4
+     - The README read the cell count as a miss against 112,000 cells,
+       though the plan's size had been corrected to the trial synthesis.
+     - minor
+     - The plan states the corrected size with the measured counts, and the
+       README shows the estimate, the corrected plan and the measured figure.
+     - plan, Corrected size
+   * - RV5
+     - About 23 um of the top's width stood empty east of lane 3, and the
+       update buses crossed it to their pins.
+     - minor
+     - The row ends one channel from the east edge, with the spare width at
+       the west; of three arrangements compared at global route it alone
+       had no overflow, with the best setup.
+     - top global route, run R7 (plan, Top outline)
+   * - RV6
+     - The run table's size column mixed synthesized cells, instances and
+       placed cells.
+     - minor
+     - The table gives synthesized cells and final-netlist cells (fillers
+       and taps left out) in columns of their own.
+     - run table

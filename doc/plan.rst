@@ -522,8 +522,10 @@ Partitions and floorplan
      - 370 x 200
      - the five partitions
      - one row with ``srm_xlate`` at the west and lanes 0 to 3 eastward, plain
-       channels of at most 12 um, the top's own logic in a strip about 24 um
-       high along the north edge, the arbiter at the north-east corner
+       channels of at most 12 um, the row ending one channel from the east
+       edge, the top's own logic in a strip about 24 um high along the north
+       edge and in the columns at both ends of the row, the arbiter at the
+       north-east corner
 
 No macro is rotated, since their pins are M4 stubs on one vertical edge.
 Utilization is standard-cell area, taps included, over the core area that the
@@ -563,6 +565,20 @@ one track over capacity above the west end of lane 2, where the update queues
 and the arbiter take the same M2 to M4 tracks as the buses. The die is
 therefore 200 um high and the strip 23.7 um, which routes with no overflow.
 The outline is 1.85 to 1, close to the specification's 2 to 1.
+
+The built partitions are narrower than planned (59.02 and 61.24 um), so the
+row of five with 11.8 um channels leaves 23.3 um of the core's width. With
+the row against the west edge, that width stood empty east of lane 3 and the
+update buses crossed it to their pins. We compared three arrangements at
+global route with the same clock tree: the row at the west with the east
+column empty (two gcell edges over capacity, setup +109.0 ps at SS), the row
+at the west with rows in the east column for the output stage (one edge,
++88.5 ps, since the output stage then spread away from the arbiter), and the
+row ending one channel from the east edge with the spare 11.5 um at the west
+(no overflow, +114.9 ps). The last is built: the update buses turn to their
+pins through one channel, and the ingress logic can use the west column next
+to its pins. Both end columns carry rows, and the channels between partitions
+carry wires alone.
 
 Partitions route on M1 to M6 and the top on M1 to M7, so over a partition only
 M7 is free to the top. Every horizontal top net therefore runs in the north
@@ -608,9 +624,50 @@ macros.
 
 The whole design is about 66,000 standard cells and 25 SRAMs (four lanes,
 translation and the top's own logic), against the estimate of 112,000 cells.
-Nothing was added to reach a size. The lane came out 57.2 um wide rather than
-64 um, because its width follows the utilization target, so about 33 um of
-the top's width lies unused east of lane 3.
+Nothing was added to reach a size.
+
+Corrected size
+--------------
+
+The planned size is corrected to the trial synthesis. R stays at 8, its
+largest value and the one nearest the estimate, and the plan counts the
+cells that synthesis gives at that value. The dies built at RTL freeze hold
+these counts at the specification's utilization, and their areas, with about
+1% for rounding to rows and tracks, bound each level's die from above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 20 22
+
+   * - level
+     - first estimate
+     - corrected plan (S1)
+     - synthesized (A0)
+     - die (um)
+   * - ``srm_lane``, each of four
+     - 20,000
+     - 11,240
+     - 11,296
+     - 59.02 x 171.18
+   * - ``srm_xlate``
+     - 19,000
+     - 11,637
+     - 11,637
+     - 61.24 x 171.18
+   * - ``srm_top``, own logic
+     - 13,000
+     - 9,367
+     - 9,361
+     - 370 x 200
+   * - whole design
+     - 112,000
+     - 65,964
+     - 66,182
+     -
+
+The A0 figures are the cell counts of the synthesized netlists that the A0
+layouts start from (``scripts/cell_counts``, buffers included). Their
+difference from S1 comes from the RTL changes up to the freeze.
 
 Power and IR drop
 =================
@@ -792,6 +849,47 @@ are listed below.
      - idle blocks, including a split block with both ranges in one bank
    * - mixed
      - all ports and the registers together
+
+Lane mutants
+------------
+
+The lane's sign-off catches 28 of its 30 mutants and 18 of its 20 control
+mutants. The four that survive change logic whose effect no legal input
+sequence brings to a port. We showed each by a SAT comparison of the RTL with
+the mutated copy under the stated property, run once without the property to
+see it fail. These proofs were run outside the repository and are not part
+of CI, and the window property that two of them assume rests on the
+specification and the bench, since its inductive proof did not finish.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 21 (all)
+     - ``arm_bit[2]`` stuck at 1 in ``srm_lane``: an injected error lands on
+       bit p | 4 instead of p
+     - Both bits lie in the same codeword. A single error is corrected to the
+       same line with the same flags, whichever bit it hits. A double error
+       marks the line poisoned in both designs, and a poisoned line's data
+       never reaches a port: no merge, no write, and an update with
+       ``cum_seq``, ``hole_end`` and ``newly_covered`` at 0. The open that
+       clears it writes ``open_csn`` and no ranges.
+   * - 24 (all), 90 (control)
+     - ``!last_beyond`` forced in ``u_merge.right`` and
+       ``u_merge.stops_higher``
+     - They differ only when the range ends 4,096 or more beyond
+       ``cum_seq``. A range is at most 248 CSNs long (interface, Translation), and every
+       held range lies in the window (interface, Merge), so the comparison gives 0 in
+       both designs.
+   * - 98 (control)
+     - the first operand of ``range_wraps`` inverted when ``last_beyond`` is
+       set
+     - ``range_wraps`` reaches ``cum_seq`` only for a range that covers
+       ``cum_seq``, and such a range cannot also end 4,096 beyond it when it
+       is at most 248 CSNs long.
 
 RTL freeze
 ==========

@@ -3,7 +3,11 @@ Runs
 
 One row per level and run. Timing is at the slow corner; WNS is given at the
 A0 period (1219.5 ps) and, after the slash, at the B0 period (1176.5 ps).
-Figures before routing use estimated parasitics and ideal clocks.
+Figures before routing use estimated parasitics and ideal clocks. The two
+size columns count standard cells with ``scripts/cell_counts``: in the
+synthesized netlist, and in the final layout's netlist with fillers and tap
+cells left out (buffers, clock tree and hold cells included). Runs whose
+netlists were not kept have no size figure.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +20,8 @@ Figures before routing use estimated parasitics and ideal clocks.
      - hold (ps)
      - overflow
      - DRC
-     - size
+     - cells, synthesized
+     - cells, final netlist
    * - S1
      - all
      - synthesis
@@ -26,6 +31,7 @@ Figures before routing use estimated parasitics and ideal clocks.
      -
      -
      - lane 11,240, translation 11,637, top 9,367
+     -
    * - P1
      - ``srm_lane``
      - detailed placement
@@ -35,6 +41,7 @@ Figures before routing use estimated parasitics and ideal clocks.
      - not routed
      - not routed
      - 11,240
+     -
    * - P1
      - ``srm_xlate``
      - detailed placement
@@ -44,6 +51,7 @@ Figures before routing use estimated parasitics and ideal clocks.
      - not routed
      - not routed
      - 11,637
+     -
    * - P1
      - ``srm_top``
      - detailed placement
@@ -53,6 +61,7 @@ Figures before routing use estimated parasitics and ideal clocks.
      - not routed
      - not routed
      - 9,367
+     -
    * - R1
      - ``srm_lane``
      - GDS, whole sign-off
@@ -61,7 +70,8 @@ Figures before routing use estimated parasitics and ideal clocks.
      - +28.6 SS, +8.5 FF
      - 0
      - 0
-     - 13,680 instances
+     - not kept
+     - not kept
    * - R1
      - ``srm_xlate``
      - GDS, whole sign-off
@@ -70,7 +80,8 @@ Figures before routing use estimated parasitics and ideal clocks.
      - +27.7 SS, +9.7 FF
      - 0
      - 0
-     - 14,035 instances
+     - not kept
+     - not kept
    * - R2
      - ``srm_lane``
      - GDS, whole sign-off (PASS)
@@ -79,7 +90,8 @@ Figures before routing use estimated parasitics and ideal clocks.
      - +27.7 SS, +8.8 FF
      - 0
      - 0
-     - 13,499 instances
+     - not kept
+     - not kept
    * - R2
      - ``srm_xlate``
      - GDS, whole sign-off (electrical fails)
@@ -88,7 +100,8 @@ Figures before routing use estimated parasitics and ideal clocks.
      - +28.3 SS, +10.2 FF
      - 0
      - 0
-     - 14,334 instances
+     - not kept
+     - not kept
    * - R3
      - ``srm_lane``
      - GDS
@@ -97,7 +110,8 @@ Figures before routing use estimated parasitics and ideal clocks.
      - +28.7 SS, +10.0 FF
      - 0
      - 0
-     - 13,650 instances
+     - not kept
+     - not kept
    * - R3
      - ``srm_xlate``
      - GDS
@@ -106,7 +120,8 @@ Figures before routing use estimated parasitics and ideal clocks.
      - +29.1 SS, +10.2 FF
      - 0
      - 0
-     - 14,430 instances
+     - not kept
+     - not kept
    * - R4
      - ``srm_lane``
      - GDS, whole sign-off: PASS
@@ -115,7 +130,8 @@ Figures before routing use estimated parasitics and ideal clocks.
      - +30.5 SS, +9.6 FF
      - 0
      - 0
-     - 13,526 placed cells
+     - 11,296
+     - 13,526
    * - R4
      - ``srm_xlate``
      - GDS, whole sign-off: PASS
@@ -124,7 +140,8 @@ Figures before routing use estimated parasitics and ideal clocks.
      - +28.0 SS, +9.8 FF
      - 0
      - 0
-     - 14,325 placed cells
+     - 11,637
+     - 14,325
    * - R5
      - ``srm_top``
      - GDS (198 um die)
@@ -133,7 +150,8 @@ Figures before routing use estimated parasitics and ideal clocks.
      - +30.4 SS, +4.9 FF
      - 5 edges
      - 0
-     - 13,700 placed cells
+     - 9,361
+     - not kept
    * - R6
      - ``srm_top``
      - GDS, whole sign-off: PASS
@@ -142,12 +160,24 @@ Figures before routing use estimated parasitics and ideal clocks.
      - +37.4 SS (flow), +7.3 FF
      - 0
      - 0
-     - 13,328 instances
+     - 9,361
+     - 13,323
+   * - R7
+     - ``srm_top``
+     - GDS (row moved east, partition pins balanced)
+     - +120.3 / +98.8 (flow)
+     - 0 / 0
+     - +34.8 SS, +6.5 FF (flow)
+     - 0
+     - 0
+     - 9,361
+     - 13,306
 
 R1 to R3 rows give the flow's own routed timing; R4 and R6 setup at
 1219.5 ps and hold come from the whole sign-off runs, setup at 1176.5 ps from
 the flow. Records: ``s1_first_synthesis.rst``, ``p1_first_placement.rst``,
 ``r1_partitions_routed.rst`` (R1 and R2), ``r4_partitions_signoff.rst`` (R3
 and R4), ``r5_top_routed.rst`` (R5 and R6), ``f1_flat_timing.rst`` (own checks across the
-hierarchy). ``signoff.csv`` holds the
-figures of the whole runs R4 and R6, written by ``signoff run --record``.
+hierarchy on R4 and R6), ``r7_a0_closure.rst`` (R7 and the A0 sign-off).
+``signoff.csv`` holds the figures of the whole runs, written by
+``signoff run --record``.
