@@ -491,18 +491,23 @@ handoff_level: views
 
 .PHONY: signoff
 
-# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv
-SIGNOFF_LEVELS := srm_lane srm_xlate srm_top
+# The partitions are signed off side by side, each on half the cores, and the top after them, since its run
+# needs theirs. SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_PARTITION_CORES ?= 6
+signoff_run = signoff run signoff/$(1).toml -j $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
 signoff:
 	@$(RUN_LEVEL) LEVEL=srm_lane views timing_routed pictures
 	@$(RUN_LEVEL) LEVEL=srm_xlate views timing_routed pictures
 	@$(RUN_LEVEL) LEVEL=srm_top final timing_routed pictures
+	@mkdir -p build/signoff
 	@failed=""; \
-	  for level in $(SIGNOFF_LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level $(SIGNOFF_FLAGS) \
-	      || failed="$$failed $$level"; \
-	  done; \
+	  $(call signoff_run,srm_lane,$(SIGNOFF_PARTITION_CORES)) & lane=$$!; \
+	  $(call signoff_run,srm_xlate,$(SIGNOFF_PARTITION_CORES)) & xlate=$$!; \
+	  wait $$lane || failed="$$failed srm_lane"; \
+	  wait $$xlate || failed="$$failed srm_xlate"; \
+	  $(call signoff_run,srm_top,$(SIGNOFF_CORES)) || failed="$$failed srm_top"; \
+	  tail -qn 1 $(foreach level,srm_lane srm_xlate srm_top,build/signoff/$(level).log); \
 	  $(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
 	  if [ -n "$$failed" ]; then echo "signoff failed:$$failed" >&2; exit 1; fi
 
