@@ -173,11 +173,42 @@ netlists were not kept have no size figure.
      - 9,361
      - 13,306
 
-R1 to R3 rows give the flow's own routed timing; R4 and R6 setup at
-1219.5 ps and hold come from the whole sign-off runs, setup at 1176.5 ps from
-the flow. Records: ``s1_first_synthesis.rst``, ``p1_first_placement.rst``,
+   * - A0
+     - ``srm_lane``
+     - clean checkout of 9ae9b21, whole sign-off: PASS
+     - +97.8 / +62.0
+     - 0 / 0
+     - +30.5 SS, +9.6 FF
+     - 0
+     - 0
+     - 11,296
+     - 13,526
+   * - A0
+     - ``srm_xlate``
+     - clean checkout of 9ae9b21, whole sign-off: PASS
+     - +123.5 / +73.9
+     - 0 / 0
+     - +28.0 SS, +9.8 FF
+     - 0
+     - 0
+     - 11,637
+     - 14,325
+   * - A0
+     - ``srm_top``
+     - clean checkout of 9ae9b21, whole sign-off: PASS
+     - +134.9 / +98.8
+     - 0 / 0
+     - +35.1 SS, +8.1 FF
+     - 0
+     - 0
+     - 9,361
+     - 13,306
+
+R1 to R3 and R7 rows give the flow's own routed timing; R4, R6 and A0 setup
+at 1219.5 ps and hold come from the whole sign-off runs, setup at 1176.5 ps
+from the flow. Records: ``s1_first_synthesis.rst``, ``p1_first_placement.rst``,
 ``r1_partitions_routed.rst`` (R1 and R2), ``r4_partitions_signoff.rst`` (R3
 and R4), ``r5_top_routed.rst`` (R5 and R6), ``f1_flat_timing.rst`` (own checks across the
-hierarchy on R4 and R6), ``r7_a0_closure.rst`` (R7 and the A0 sign-off).
+hierarchy on R4 and R6), ``r7_a0_closure.rst`` (R7 and the A0 run).
 ``signoff.csv`` holds the figures of the whole runs, written by
 ``signoff run --record``.

@@ -21,18 +21,18 @@ srm_top,bench_idle_latency_cycles,15
 srm_top,bench_sack_lost_cycles,0
 srm_top,bench_stream_end_ns,8290
 srm_top,bench_stream_start_ns,2197
-srm_top,cell_area_um2,2521.39
+srm_top,cell_area_um2,2508.04
 srm_top,core_area_um2,72690.8
 srm_top,die_area_um2,74000
 srm_top,excepted_endpoints,0
 srm_top,exceptions,2
-srm_top,hold_slack_ns,0.007333
+srm_top,hold_slack_ns,0.008132
 srm_top,period_ns,1.2195
-srm_top,power_mw,134.166
-srm_top,setup_slack_ns,0.087933
+srm_top,power_mw,134.12
+srm_top,setup_slack_ns,0.134928
 srm_top,synth_cells,9361
 srm_top,timed_endpoints,19536
-srm_top,wire_length_um,153495
+srm_top,wire_length_um,148271
 srm_xlate,bench_cycles,6947
 srm_xlate,bench_idle_latency_cycles,15
 srm_xlate,bench_sack_lost_cycles,0
