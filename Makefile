@@ -274,7 +274,7 @@ test_xcheck:
 include tools/own_checks.mk
 
 .PHONY: own_checks own_levels own_flat_timing own_clock_latency own_floorplan own_floorplan_level own_slvt own_ir \
-  own_flat_timing_b0_period own_instance_diff own_scan_shift test_own_checks test_flat_timing test_clock_latency test_floorplan_figures \
+  own_flat_timing_b0_period own_checks_b0 own_instance_diff own_scan_shift test_own_checks test_flat_timing test_clock_latency test_floorplan_figures \
   test_slvt_share test_ir_drop_sum test_instance_diff test_scan_shift
 
 OWN_DIR := $(CURDIR)/build/own
@@ -292,6 +292,14 @@ own_checks:
 	    own_scan_shift xcheck; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed" >&2; exit 1; fi
+
+# B0: flat timing at its period, clock arrival and the IR-drop sums, on the B0 sign-off runs
+OWN_RUNS_B0 := srm_top=build/signoff/srm_top_b0 srm_xlate=build/signoff/srm_xlate_b0 srm_lane=build/signoff/srm_lane_b0
+own_checks_b0:
+	@failed=""; for check in own_flat_timing own_clock_latency own_ir; do \
+	  $(MAKE) --no-print-directory $$check -o own_levels OWN_PERIOD=1176.5 OWN_RUNS="$(OWN_RUNS_B0)" \
+	    OWN_DIR=$(OWN_DIR)/b0 OWN_EXPORT_DIR=$(OWN_EXPORT_DIR) || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "B0 own checks failed:$$failed" >&2; exit 1; fi
 
 # The A0 layouts timed flat at the B0 period as well, which shows what the B0 rounds start from
 own_flat_timing_b0_period: own_levels
@@ -493,24 +501,30 @@ handoff_level: views
 
 .PHONY: signoff
 
-# The partitions are signed off side by side, each on half the cores, and the top after them, since its run
-# needs theirs. SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
+# A0 is built and signed off first, then B0's rounds run on the A0 databases and their sign-off runs. The
+# partitions of a stepping are signed off side by side, each on half the cores, and its top after them, since
+# the top's run needs theirs. SIGNOFF_FLAGS (such as --record or --release) goes to every run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITION_CORES ?= 6
-signoff_run = signoff run signoff/$(1).toml -j $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
+signoff_run = signoff run signoff/$(1).toml $(3) -j $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
+signoff_stepping = \
+  $(call signoff_run,srm_lane$(1),$(SIGNOFF_PARTITION_CORES)) & lane=$$!; \
+  $(call signoff_run,srm_xlate$(1),$(SIGNOFF_PARTITION_CORES)) & xlate=$$!; \
+  wait $$lane || failed="$$failed srm_lane$(1)"; \
+  wait $$xlate || failed="$$failed srm_xlate$(1)"; \
+  $(call signoff_run,srm_top$(1),$(SIGNOFF_CORES),$(2)) || failed="$$failed srm_top$(1)"; \
+  tail -qn 1 $(foreach level,srm_lane srm_xlate srm_top,build/signoff/$(level)$(1).log)
 signoff:
 	@$(RUN_LEVEL) LEVEL=srm_lane views timing_routed pictures
 	@$(RUN_LEVEL) LEVEL=srm_xlate views timing_routed pictures
 	@$(RUN_LEVEL) LEVEL=srm_top final timing_routed pictures
 	@mkdir -p build/signoff
 	@failed=""; \
-	  $(call signoff_run,srm_lane,$(SIGNOFF_PARTITION_CORES)) & lane=$$!; \
-	  $(call signoff_run,srm_xlate,$(SIGNOFF_PARTITION_CORES)) & xlate=$$!; \
-	  wait $$lane || failed="$$failed srm_lane"; \
-	  wait $$xlate || failed="$$failed srm_xlate"; \
-	  $(call signoff_run,srm_top,$(SIGNOFF_CORES)) || failed="$$failed srm_top"; \
-	  tail -qn 1 $(foreach level,srm_lane srm_xlate srm_top,build/signoff/$(level).log); \
+	  $(call signoff_stepping,); \
+	  $(RUN_LEVEL) LEVEL=srm_top eco || failed="$$failed eco"; \
+	  $(call signoff_stepping,_b0,$(B0_SIGNOFF_VARS)); \
 	  $(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
+	  $(MAKE) --no-print-directory own_checks_b0 || failed="$$failed own_checks_b0"; \
 	  if [ -n "$$failed" ]; then echo "signoff failed:$$failed" >&2; exit 1; fi
 
 # ---------------------------------------------------------------------------------------------------------

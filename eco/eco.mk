@@ -85,14 +85,16 @@ eco_final: eco_fill
 
 # The same merge as the A0 layout's, with the partitions' B0 layouts at the top
 eco_gds: eco_final
-	@if [ -s $(ECO_DIR)/4_final.gds ] && [ -z "$$(find $(ECO_DIR)/4_final.def $(ECO_GDS) -newer $(ECO_DIR)/4_final.gds)" ]; then \
+	@key=$$(cat $(ECO_DIR)/4_final.def $(ECO_GDS) $(SCRIPTS_DIR)/gds_merge.py | sha256sum | cut -d' ' -f1); \
+	if [ -s $(ECO_DIR)/4_final.gds ] && [ "$$(cat $(ECO_DIR)/4_final_gds.key 2>/dev/null)" = "$$key" ]; then \
 	  echo "gds: inputs unchanged, kept $(ECO_DIR)/4_final.gds"; \
 	else \
-	  rm -f $(ECO_DIR)/4_final.gds; \
+	  rm -f $(ECO_DIR)/4_final.gds $(ECO_DIR)/4_final_gds.key; \
 	  $(KLAYOUT) -r $(SCRIPTS_DIR)/gds_merge.py -rd def_file=$(ECO_DIR)/4_final.def -rd gds=$(ECO_DIR)/4_final.gds \
 	    -rd top=$(DESIGN_NAME) -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES) $(ECO_LEFS)" \
 	    -rd cells="$(GDS_FILES) $(ECO_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(ECO_DIR)/logs/4_gds.log 2>&1 \
 	    || { tail -5 $(ECO_DIR)/logs/4_gds.log; exit 1; }; \
+	  echo "$$key" > $(ECO_DIR)/4_final_gds.key; \
 	  tail -1 $(ECO_DIR)/logs/4_gds.log; \
 	fi
 
@@ -138,13 +140,14 @@ eco_instance_diff: eco_final
 	@cat $(ECO_DIFF_REPORT)
 
 eco_equivalence: eco_final
-	@if [ $(ECO_DIR)/equivalence.pass -nt $(ECO_DIR)/4_final.v ] && [ $(ECO_DIR)/equivalence.pass -nt $(ECO_START).v ]; then \
-	  echo "equivalence: netlists unchanged, $$(cat $(ECO_DIR)/equivalence.pass)"; \
+	@key=$$(cat $(ECO_START).v $(ECO_DIR)/4_final.v $(EQUIVALENCE_FROZEN) $(ECO_PARTITION_LIBS) | sha256sum | cut -d' ' -f1); \
+	if [ "$$(head -1 $(ECO_DIR)/equivalence.pass 2>/dev/null)" = "$$key" ]; then \
+	  echo "equivalence: netlists unchanged, $$(tail -1 $(ECO_DIR)/equivalence.pass)"; \
 	else \
 	  rm -f $(ECO_DIR)/equivalence.pass; \
 	  PARTITION_LIBS="$(ECO_PARTITION_LIBS)" $(EQUIVALENCE_FROZEN) $(LEVEL) $(ECO_START).v $(ECO_DIR)/4_final.v \
 	    $(ECO_DIR)/equivalence | tee $(ECO_DIR)/equivalence.txt; \
-	  cp $(ECO_DIR)/equivalence.txt $(ECO_DIR)/equivalence.pass; \
+	  { echo "$$key"; cat $(ECO_DIR)/equivalence.txt; } > $(ECO_DIR)/equivalence.pass; \
 	fi
 
 # ONE ROUND
