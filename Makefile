@@ -480,17 +480,33 @@ test_scan_shift:
 
 .PHONY: handoff handoff_level
 
+HANDOFF_DIR := build/handoff
+HANDOFF_COMMIT = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 handoff:
+	@rm -rf $(HANDOFF_DIR)
 	@for level in $(LEVELS); do $(RUN_LEVEL) LEVEL=$$level handoff_level; done
+	@scripts/handoff_manifest $(HANDOFF_DIR)/a0 A0 $(HANDOFF_COMMIT)
+	@for level in $(B0_LEVELS); do $(RUN_LEVEL) LEVEL=$$level handoff_b0_level; done
+	@scripts/handoff_manifest $(HANDOFF_DIR)/b0 B0 $(HANDOFF_COMMIT)
 
+# One level's files: folder, routed database without its suffix, views folder, SPEF, and settings for the SDC
+# session
+handoff_copy = \
+  mkdir -p $(1) $(HANDOFF_DIR)/logs; \
+  for suffix in gds v def odb; do cp $(2).$$suffix $(1)/$(LEVEL).$$suffix; done; \
+  cp $(3)/$(LEVEL).lef $(3)/$(LEVEL)_SS.lib $(3)/$(LEVEL)_TT.lib $(3)/$(LEVEL)_FF.lib $(1)/; \
+  for mode in func shift; do \
+    log=$(HANDOFF_DIR)/logs/$(subst /,_,$(patsubst $(HANDOFF_DIR)/%,%,$(1))).$$mode.sdc.log; \
+    $(5) CHECKPOINT_IN=$(2).odb SDC_MODE=$$mode SDC_FILE=$(CURDIR)/constraints/$(LEVEL).$$mode.sdc HANDOFF_SPEF=$(4) \
+      HANDOFF_SDC=$(1)/$(LEVEL).$$mode.sdc $(PNR) $(SCRIPTS_DIR)/handoff_sdc.tcl > $$log 2>&1 \
+      || { tail -5 $$log; exit 1; }; \
+  done; \
+  echo "$(1): $$(ls $(1) | tr '\n' ' ')"
+
+# A0: the flow's extraction serves every corner, since the kit has one set of extraction rules
 handoff_level: views
-	@mkdir -p build/handoff/$(LEVEL)
-	@cp $(RESULTS_DIR)/12_final.gds build/handoff/$(LEVEL)/$(LEVEL).gds
-	@cp $(RESULTS_DIR)/12_final.v build/handoff/$(LEVEL)/$(LEVEL).v
-	@cp $(RESULTS_DIR)/12_final.spef build/handoff/$(LEVEL)/$(LEVEL).spef
-	@cp $(RESULTS_DIR)/views/$(LEVEL).lef $(RESULTS_DIR)/views/$(LEVEL)_*.lib build/handoff/$(LEVEL)/
-	@cp constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc build/handoff/$(LEVEL)/
-	@echo "$(LEVEL): $$(ls build/handoff/$(LEVEL) | tr '\n' ' ')"
+	@$(call handoff_copy,$(HANDOFF_DIR)/a0/$(LEVEL),$(RESULTS_DIR)/12_final,$(RESULTS_DIR)/views,$(RESULTS_DIR)/12_final.spef)
+	@for corner in SS TT FF; do cp $(RESULTS_DIR)/12_final.spef $(HANDOFF_DIR)/a0/$(LEVEL)/$(LEVEL)_$$corner.spef; done
 
 # ---------------------------------------------------------------------------------------------------------
 # SIGN-OFF

@@ -3,9 +3,11 @@ Derwent-SRM integration notes
 =============================
 
 Derwent-SRM is placed once per 400G port, between the ACK parser, the transmit
-pipeline and the transmit scheduler. It is delivered as a hard block of about
-370 x 198 um in two steppings, A0 at 820 MHz and B0 at 850 MHz, with the same
-outline, pins and port budgets. Its ports, word formats and registers are
+pipeline and the transmit scheduler. It is delivered as a hard block of
+370 x 200 um in two steppings, A0 at 820 MHz and B0 at 850 MHz, with the same
+outline, pins, clock tree and port budgets as shares of the period. B0 is A0
+after timing ECO rounds that resize and buffer logic cells only, so either
+stepping can be placed in the same floorplan. Its ports, word formats and registers are
 specified in Derwent-SRM interface, and its internal structure in Derwent-SRM
 plan.
 
@@ -62,20 +64,42 @@ Clocks
      - 10
 
 ``axi_clk`` must come from the same source as ``clk``, divided by two, with
-rising edges aligned at the block's pins within the skew that Derwent-SRM
-interface, section Clocks, allows. The block has no synchronizer between the
-domains, so that limit is part of its timing, and the sign-off constraints
-add it to the setup and hold uncertainty of every path between ``clk`` and
-``axi_clk``. In shift mode both clocks run at 100 MHz with ``scan_en`` held
-at 1.
+rising edges aligned at the block's pins within 20 ps in either direction.
+The block has no synchronizer between the domains, so that limit is part of
+its timing, and the sign-off constraints add 20 ps to the setup and hold
+uncertainty of every path between ``clk`` and ``axi_clk``. In shift mode both
+clocks run at 100 MHz with ``scan_en`` held at 1.
+
+Inside the block, one tree balances both clocks. The partitions' pins are
+clocked so that every level's registers share the same mean arrival within
+about 20 ps, and the clock insertion delay from the ``clk`` pin to the
+registers' mean is about 320 ps at SS and 185 ps at FF.
 
 Resets
 ======
 
-The minimum lengths, the initialisation after ``rst_n`` and the effect of
-each reset on the other domain are specified in Derwent-SRM interface,
-section Resets. Both resets are asserted and released on their own clock's
-edges, within the port budget below, and each may be used alone. After a
+Both resets are active low and synchronous, and both clocks must run while
+either is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - reset
+     - minimum low
+     - after release, in its own domain
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - The block writes every ring slot, path word and line, and raises
+       ``sack_ready`` and ``seg_ready`` at the 260th ``clk`` edge.
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - ``CONTROL`` and ``ECC_INJECT`` have returned to 0, and a transaction
+       that was in progress may or may not have taken effect.
+
+The effect of each reset on the other domain is specified in Derwent-SRM
+interface, section Resets. Both resets are asserted and released on their own
+clock's edges, within the port budget below, and each may be used alone. After a
 core reset the transmit side opens its paths and connections again, as the
 transmit-side rules require.
 
@@ -183,15 +207,47 @@ Power
 The block's grid is on M8 and M9, fed from the chip's bump array. The
 specification's static IR drop limit of 3% per rail is counted from the bumps.
 
+The specification shares the drop out as 2.0% at the top and 1.0% in each
+partition. Measured from the bumps, the top's grid drops up to 1.46% and a
+partition's own grid up to 0.46% at A0 (run records), so the block takes at
+most 1.92% of a rail, and the remaining 1.08% is left to the chip's supply
+network ahead of the bumps.
+
 The SRAM macros draw about 65 mW at full activity. That figure is an estimate
-from their typical views (Derwent-SRM plan, section Power and IR drop). The
-block's total power at the workload's activity is in the run records.
+from the specification's power per macro (Derwent-SRM plan, section Power and
+IR drop), since the kit's SRAM views give no usable power. The block's total
+power at the workload's activity is in the run records.
+
+Typical-only SRAM views
+=======================
+
+The kit gives the SRAM macros a typical-corner view only. Every path through
+a macro is timed at SS and FF with that view and a derate of 10% early and
+late, twice the derate of the standard cells, and the SRAM power and its
+share of the IR drop rest on the per-macro figures above. These figures are
+estimates: the setup and hold slack of the partitions' SRAM paths, the
+partitions' and the block's power, and the IR drop near the macros.
+
+Partition views
+===============
+
+The top is timed with Liberty views of its partitions, one per corner (SS,
+TT and FF), each written from the routed partition in a session of its own,
+so that a view holds its own corner's delays, and without a driving cell on
+the ports, which the top's own cells drive. Each view also records its
+registers' mean clock latency, from which the top's tree clocks the
+partition's pin. The views of each stepping come from that stepping's
+routed partitions. Flat timing of the whole block (all levels' netlists and
+parasitics) agrees with the top's sign-off on the views and is run with
+every release.
 
 Hand-off views
 ==============
 
-Each stepping is handed over with the views below. The Makefile builds them
-from the routed database.
+Each stepping is handed over with the views below, for every level
+(``srm_top``, ``srm_xlate`` and ``srm_lane``). ``make handoff`` builds them
+from the routed databases into one folder per stepping, with a manifest that
+names each file.
 
 .. list-table::
    :header-rows: 1

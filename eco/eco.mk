@@ -8,7 +8,7 @@
 include tools/eco_checks.mk
 
 .PHONY: eco eco_repair eco_route eco_fill eco_final eco_gds eco_views eco_timing eco_instance_diff eco_equivalence \
-  eco_partitions signoff_b0 handoff_b0 handoff_b0_level test_eco_checks
+  eco_partitions signoff_b0 handoff_b0_level test_eco_checks
 
 B0_LEVELS := srm_lane srm_xlate srm_top
 B0_PERIOD := 1176.5
@@ -173,19 +173,11 @@ signoff_b0:
 	  done; \
 	  if [ -n "$$failed" ]; then echo "signoff_b0 failed:$$failed" >&2; exit 1; fi
 
-# GDS, LEF, Liberty at SS, TT and FF, the routed netlist, its SPEF and the SDC of each mode of every B0 level,
-# gathered in build/handoff/LEVEL_b0. The SDC files are the A0 ones, read with CLOCK_PERIOD at the B0 period.
-handoff_b0:
-	@for level in $(B0_LEVELS); do $(RUN_LEVEL) LEVEL=$$level handoff_b0_level; done
-
+# B0's files of one level for make handoff; the top's SDC is resolved against the partitions' B0 views
 handoff_b0_level: eco
-	@mkdir -p build/handoff/$(LEVEL)_b0
-	@cp $(ECO_DIR)/4_final.gds build/handoff/$(LEVEL)_b0/$(LEVEL).gds
-	@cp $(ECO_DIR)/4_final.v build/handoff/$(LEVEL)_b0/$(LEVEL).v
-	@cp $(ECO_DIR)/4_final_SS.spef build/handoff/$(LEVEL)_b0/$(LEVEL).spef
-	@cp $(ECO_DIR)/views/$(LEVEL).lef $(ECO_DIR)/views/$(LEVEL)_*.lib build/handoff/$(LEVEL)_b0/
-	@cp constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc build/handoff/$(LEVEL)_b0/
-	@echo "$(LEVEL) B0: $$(ls build/handoff/$(LEVEL)_b0 | tr '\n' ' ')"
+	@$(call handoff_copy,$(HANDOFF_DIR)/b0/$(LEVEL),$(ECO_DIR)/4_final,$(ECO_DIR)/views,$(ECO_DIR)/4_final_SS.spef,\
+	  CLOCK_PERIOD=$(B0_PERIOD) ADDITIONAL_LIBS="$(ECO_PARTITION_LIBS)")
+	@for corner in SS TT FF; do cp $(ECO_DIR)/4_final_$$corner.spef $(HANDOFF_DIR)/b0/$(LEVEL)/$(LEVEL)_$$corner.spef; done
 
 # ---------------------------------------------------------------------------------------------------------
 # FAILING INPUTS OF THE ROUND'S CHECKS
