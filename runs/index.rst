@@ -204,11 +204,43 @@ netlists were not kept have no size figure.
      - 9,361
      - 13,306
 
+   * - E1
+     - ``srm_lane``
+     - B0 round (no change), whole sign-off: OPEN (frozen)
+     - +75.0 at 1176.5
+     - 0
+     - +30.5 SS, +9.6 FF
+     - 0
+     - 0
+     - 11,296
+     - 13,526
+   * - E1
+     - ``srm_xlate``
+     - B0 round (no change), whole sign-off: OPEN (frozen)
+     - +80.5 at 1176.5
+     - 0
+     - +28.0 SS, +9.8 FF
+     - 0
+     - 0
+     - 11,637
+     - 14,325
+   * - E1
+     - ``srm_top``
+     - B0 round (no change), whole sign-off: OPEN (frozen)
+     - +119.9 at 1176.5
+     - 0
+     - +35.1 SS, +8.1 FF
+     - 0
+     - 0
+     - 9,361
+     - 13,306
+
 R1 to R3 and R7 rows give the flow's own routed timing; R4, R6 and A0 setup
 at 1219.5 ps and hold come from the whole sign-off runs, setup at 1176.5 ps
 from the flow. Records: ``s1_first_synthesis.rst``, ``p1_first_placement.rst``,
 ``r1_partitions_routed.rst`` (R1 and R2), ``r4_partitions_signoff.rst`` (R3
 and R4), ``r5_top_routed.rst`` (R5 and R6), ``f1_flat_timing.rst`` (own checks across the
-hierarchy on R4 and R6), ``r7_a0_closure.rst`` (R7 and the A0 run).
+hierarchy on R4 and R6), ``r7_a0_closure.rst`` (R7 and the A0 run), ``e1_b0_round.rst`` (the
+first B0 round; its WNS is at the B0 period only).
 ``signoff.csv`` holds the figures of the whole runs, written by
 ``signoff run --record``.

@@ -16,6 +16,23 @@ srm_lane,setup_slack_ns,0.097824
 srm_lane,synth_cells,11296
 srm_lane,timed_endpoints,9782
 srm_lane,wire_length_um,166941
+srm_lane_b0,bench_cycles,6947
+srm_lane_b0,bench_idle_latency_cycles,15
+srm_lane_b0,bench_sack_lost_cycles,0
+srm_lane_b0,bench_stream_end_ns,7991
+srm_lane_b0,bench_stream_start_ns,2118
+srm_lane_b0,cell_area_um2,2006.47
+srm_lane_b0,core_area_um2,3605.2
+srm_lane_b0,die_area_um2,10103.4
+srm_lane_b0,excepted_endpoints,0
+srm_lane_b0,exceptions,2
+srm_lane_b0,hold_slack_ns,0.009578
+srm_lane_b0,period_ns,1.1765
+srm_lane_b0,power_mw,23.1373
+srm_lane_b0,setup_slack_ns,0.07502
+srm_lane_b0,synth_cells,11296
+srm_lane_b0,timed_endpoints,9782
+srm_lane_b0,wire_length_um,166941
 srm_top,bench_cycles,6947
 srm_top,bench_idle_latency_cycles,15
 srm_top,bench_sack_lost_cycles,0
@@ -33,6 +50,23 @@ srm_top,setup_slack_ns,0.134928
 srm_top,synth_cells,9361
 srm_top,timed_endpoints,19536
 srm_top,wire_length_um,148271
+srm_top_b0,bench_cycles,6947
+srm_top_b0,bench_idle_latency_cycles,15
+srm_top_b0,bench_sack_lost_cycles,0
+srm_top_b0,bench_stream_end_ns,7991
+srm_top_b0,bench_stream_start_ns,2118
+srm_top_b0,cell_area_um2,2508.04
+srm_top_b0,core_area_um2,72690.8
+srm_top_b0,die_area_um2,74000
+srm_top_b0,excepted_endpoints,0
+srm_top_b0,exceptions,2
+srm_top_b0,hold_slack_ns,0.008132
+srm_top_b0,period_ns,1.1765
+srm_top_b0,power_mw,136.585
+srm_top_b0,setup_slack_ns,0.119878
+srm_top_b0,synth_cells,9361
+srm_top_b0,timed_endpoints,19536
+srm_top_b0,wire_length_um,148271
 srm_xlate,bench_cycles,6947
 srm_xlate,bench_idle_latency_cycles,15
 srm_xlate,bench_sack_lost_cycles,0
@@ -50,3 +84,20 @@ srm_xlate,setup_slack_ns,0.123456
 srm_xlate,synth_cells,11637
 srm_xlate,timed_endpoints,11952
 srm_xlate,wire_length_um,127929
+srm_xlate_b0,bench_cycles,6947
+srm_xlate_b0,bench_idle_latency_cycles,15
+srm_xlate_b0,bench_sack_lost_cycles,0
+srm_xlate_b0,bench_stream_end_ns,7991
+srm_xlate_b0,bench_stream_start_ns,2118
+srm_xlate_b0,cell_area_um2,2136.84
+srm_xlate_b0,core_area_um2,3979.41
+srm_xlate_b0,die_area_um2,10482.4
+srm_xlate_b0,excepted_endpoints,0
+srm_xlate_b0,exceptions,2
+srm_xlate_b0,hold_slack_ns,0.009771
+srm_xlate_b0,period_ns,1.1765
+srm_xlate_b0,power_mw,42.2317
+srm_xlate_b0,setup_slack_ns,0.080457
+srm_xlate_b0,synth_cells,11637
+srm_xlate_b0,timed_endpoints,11952
+srm_xlate_b0,wire_length_um,127929

@@ -17,23 +17,34 @@ the routed A0 databases, with no RTL change.
 A0 is closed and frozen at commit 9ae9b21. `make signoff` from a clean
 checkout of that commit rebuilt every level to GDS and gave SIGNOFF PASS at
 all three levels, and every own check across the hierarchy passed (run A0,
-`runs/r7_a0_closure.rst`). B0 is open: see below and `signoff/pending`.
+`runs/r7_a0_closure.rst`).
+
+B0 meets every figure at 850 MHz but is not signed off. No level has a
+failing path at 1176.5 ps, so the first ECO round (run E1,
+`runs/e1_b0_round.rst`) changed no instance at any level, and each B0 layout
+equals its A0 layout. The sign-off command's frozen check stops on such a
+round ("frozen.start is the final layout itself"), so each B0 level ends
+SIGNOFF OPEN with that check listed in `signoff/pending` as a fault of the
+command. Our instance diff (0 of every level's instances changed or moved)
+and the equivalence proof of each B0 netlist against the frozen A0 netlist
+stand in for it; every other check of the B0 runs passed.
 
 | target | specification | A0 (820 MHz) | B0 (850 MHz) |
 | --- | --- | --- | --- |
-| core clock | 1219.5 ps (A0), 1176.5 ps (B0) | setup +97.8 (lane), +123.5 (translation), +134.9 (top) ps at SS; run A0, 9ae9b21 | B0 open |
-| hold, SS and FF | 8 ps uncertainty | FF +9.6, +9.8, +8.1 ps; run A0, 9ae9b21 | B0 open |
-| flat timing across the levels | setup and hold met in both modes | setup +114.7 ps (SS), hold +8.1 ps (FF); at 1176.5 ps setup +71.7 ps; run A0 | B0 open |
-| port registers from the mean clock arrival | at most 30 ps | at most 24.9 ps flat (translation, SS); run A0 | B0 open |
+| core clock | 1219.5 ps (A0), 1176.5 ps (B0) | setup +97.8 (lane), +123.5 (translation), +134.9 (top) ps at SS; run A0, 9ae9b21 | setup +75.0, +80.5, +119.9 ps at SS; run E1, 8e46d06 |
+| hold, SS and FF | 8 ps uncertainty | FF +9.6, +9.8, +8.1 ps; run A0, 9ae9b21 | FF +9.6, +9.8, +8.1 ps; run E1 |
+| flat timing across the levels | setup and hold met in both modes | setup +114.7 ps (SS), hold +8.1 ps (FF); at 1176.5 ps setup +71.7 ps; run A0 | setup +71.7 ps (SS), hold +8.1 ps (FF), both modes at 1176.5 ps; run E1 |
+| port registers from the mean clock arrival | at most 30 ps | at most 24.9 ps flat (translation, SS); run A0 | at most 24.9 ps flat (translation, SS); run E1 |
 | SACK blocks lost beyond appends and splits | 0 | 0; `srm_tb` workload, run A0 | same RTL |
 | idle latency, block to last update | at most 18 cycles | 15; run A0 | same RTL |
-| utilization, lane / translation | 52% / 54% | 51.2% / 54.3%; run A0 | B0 open |
+| utilization, lane / translation | 52% / 54% | 51.2% / 54.3%; run A0 | unchanged (frozen layout) |
 | top outline | about 2:1, channels at most 12 um | 370 x 200 um (1.85:1), channels 11.68 to 11.92 um; run A0 | frozen |
 | die area goals | lane 10,250, translation 10,650, top 74,500 um2 | 10,103, 10,482, 74,000 um2; run A0 | frozen |
-| SLVT share of cells | at most 32% per level | 11.1%, 16.3%, 4.4%; run A0 | B0 open |
-| static IR drop | 3% per rail: 1.0% per partition, 2.0% top | 0.38%, 0.46%, 1.46% (sums 1.84% and 1.92%); run A0 | B0 open |
-| cells | 112,000 first estimated; 65,964 in the corrected plan | 66,182 synthesized (4 x 11,296 + 11,637 + 9,361); run A0 | same netlist plus ECO |
-| B0 ECO change | at most 4% of instances per level | | B0 open |
+| SLVT share of cells | at most 32% per level | 11.1%, 16.3%, 4.4%; run A0 | unchanged |
+| static IR drop | 3% per rail: 1.0% per partition, 2.0% top | 0.38%, 0.46%, 1.46% (sums 1.84% and 1.92%); run A0 | 0.40%, 0.47%, 1.49% (sums 1.89% and 1.97%); run E1 |
+| cells | 112,000 first estimated; 65,964 in the corrected plan | 66,182 synthesized (4 x 11,296 + 11,637 + 9,361); run A0 | the A0 netlists, unchanged by the ECO |
+| sign-off verdict | SIGNOFF PASS | PASS at all three levels; run A0 | OPEN at all three levels (frozen check, see above); run E1 |
+| B0 ECO change | at most 4% of instances per level | | 0 of 13,530, 14,334 and 13,311 instances (0.00%), no flop added, netlists proved equal to A0; run E1 |
 
 Figures through an SRAM rest on the kit's typical-only SRAM views with a 10%
 derate, and SRAM power on the specification's figure per macro; both are
