@@ -801,7 +801,13 @@ the clock tree stay frozen.
 * B0 is a variant of the three sign-off configurations with its own frozen
   table, design description and 850 MHz target.
 
-The per-round instance counts and slacks are in the run records.
+The per-round instance counts and slacks are in the run records. The
+routed A0 layouts already met 1176.5 ps at every level (setup +75.0 ps on
+the lane, +80.5 ps on translation and +119.9 ps on the top at SS), so the
+first round found nothing to repair and B0's layouts are A0's. Because the
+ECO then changes nothing, the sign-off's frozen check cannot compare the two
+layouts (it refuses a start equal to the final layout), and the round's own
+instance diff and equivalence proof stand in for it.
 
 Verification
 ============
