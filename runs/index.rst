@@ -241,6 +241,7 @@ from the flow. Records: ``s1_first_synthesis.rst``, ``p1_first_placement.rst``,
 ``r1_partitions_routed.rst`` (R1 and R2), ``r4_partitions_signoff.rst`` (R3
 and R4), ``r5_top_routed.rst`` (R5 and R6), ``f1_flat_timing.rst`` (own checks across the
 hierarchy on R4 and R6), ``r7_a0_closure.rst`` (R7 and the A0 run), ``e1_b0_round.rst`` (the
-first B0 round; its WNS is at the B0 period only).
+first B0 round; its WNS is at the B0 period only), ``v1_release.rst`` (the
+release run of commit c8c04cb, every configuration with the release bars).
 ``signoff.csv`` holds the figures of the whole runs, written by
 ``signoff run --record``.

@@ -29,6 +29,16 @@ command. Our instance diff (0 of every level's instances changed or moved)
 and the equivalence proof of each B0 netlist against the frozen A0 netlist
 stand in for it; every other check of the B0 runs passed.
 
+Release 1.0 is commit c8c04cb. `make signoff` with the release bars, from a
+clean checkout of it, gave SIGNOFF PASS at the three A0 levels and SIGNOFF
+FAIL at the three B0 levels on the frozen check alone (the release bars fail
+any open item), and every own check of both steppings passed (run V1,
+`runs/v1_release.rst`). The design is therefore signed off as A0 at 820 MHz,
+and B0 at 850 MHz is not signed off. `make handoff` writes the GDS, LEF,
+Liberty, netlist, SPEF, SDC and routed database of every level for both
+steppings, with a manifest; the ECO scripts are in `eco/` and the per-round
+figures in `runs/e1_b0_round.rst`.
+
 | target | specification | A0 (820 MHz) | B0 (850 MHz) |
 | --- | --- | --- | --- |
 | core clock | 1219.5 ps (A0), 1176.5 ps (B0) | setup +97.8 (lane), +123.5 (translation), +134.9 (top) ps at SS; run A0, 9ae9b21 | setup +75.0, +80.5, +119.9 ps at SS; run E1, 8e46d06 |
