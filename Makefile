@@ -274,8 +274,8 @@ test_xcheck:
 include tools/own_checks.mk
 
 .PHONY: own_checks own_levels own_flat_timing own_clock_latency own_floorplan own_floorplan_level own_slvt own_ir \
-  own_flat_timing_b0_period own_checks_b0 own_instance_diff own_scan_shift test_own_checks test_flat_timing test_clock_latency test_floorplan_figures \
-  test_slvt_share test_ir_drop_sum test_instance_diff test_scan_shift
+  own_flat_timing_b0_period own_checks_b0 own_checks_c0 own_instance_diff own_scan_shift test_own_checks test_flat_timing test_clock_latency test_floorplan_figures \
+  test_slvt_share test_ir_drop_sum test_instance_diff test_clock_wiring test_scan_shift
 
 OWN_DIR := $(CURDIR)/build/own
 OWN_HIERARCHY := srm_lane {u_lane0 u_lane1 u_lane2 u_lane3} srm_xlate u_xlate srm_top {}
@@ -300,6 +300,23 @@ own_checks_b0:
 	  $(MAKE) --no-print-directory $$check -o own_levels OWN_PERIOD=1176.5 OWN_RUNS="$(OWN_RUNS_B0)" \
 	    OWN_DIR=$(OWN_DIR)/b0 OWN_EXPORT_DIR=$(OWN_EXPORT_DIR) || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "B0 own checks failed:$$failed" >&2; exit 1; fi
+
+# C0: flat timing at its period, clock arrival and the IR-drop sums (also scaled to 925 MHz) on the C0 sign-off
+# runs, and each level's SLVT share, instance changes and clock wiring against A0
+C0_FINAL_DEF = build/$(1)_c0/r$(C0_ROUNDS_$(1))/4_final.def
+OWN_RUNS_C0 = srm_top=build/signoff/srm_top_c0 srm_xlate=build/signoff/srm_xlate_c0_r$(C0_ROUNDS_srm_xlate) \
+  srm_lane=build/signoff/srm_lane_c0_r$(C0_ROUNDS_srm_lane)
+own_checks_c0:
+	@failed=""; for check in own_flat_timing own_clock_latency own_ir; do \
+	  $(MAKE) --no-print-directory $$check -o own_levels OWN_PERIOD=$(C0_PERIOD) OWN_RUNS="$(OWN_RUNS_C0)" OWN_IR_MHZ=925 \
+	    OWN_DIR=$(OWN_DIR)/c0 OWN_EXPORT_DIR=$(OWN_EXPORT_DIR) || failed="$$failed $$check"; done; \
+	  scripts/slvt_share $(foreach level,$(LEVELS),$(level) $(call C0_FINAL_DEF,$(level))) || failed="$$failed own_slvt"; \
+	  $(foreach level,$(LEVELS),echo "$(level): $(call C0_FINAL_DEF,$(level))"; \
+	    scripts/instance_diff --limit $(ECO_SHARE_PCT) build/$(level)/12_final.def $(call C0_FINAL_DEF,$(level)) \
+	      | grep -v "^NOTE" || failed="$$failed own_instance_diff/$(level)"; \
+	    scripts/clock_wiring build/$(level)/12_final.def $(call C0_FINAL_DEF,$(level)) \
+	      || failed="$$failed own_clock_wiring/$(level)";) \
+	  if [ -n "$$failed" ]; then echo "C0 own checks failed:$$failed" >&2; exit 1; fi
 
 # The A0 layouts timed flat at the B0 period as well, which shows what the B0 rounds start from
 own_flat_timing_b0_period: own_levels
@@ -364,8 +381,10 @@ own_slvt:
 	@scripts/slvt_share $(foreach level,$(LEVELS),$(level) $(or $(call own_def,$(level)),build/$(level)/none.def))
 
 # IR DROP ALONG THE LEVELS
+# OWN_IR_MHZ adds the sums with every current scaled to that clock, as a bound
+OWN_IR_MHZ ?=
 own_ir:
-	@scripts/ir_drop_sum $(patsubst srm_top=%,%/report.json,$(filter srm_top=%,$(OWN_RUNS))) \
+	@scripts/ir_drop_sum $(if $(OWN_IR_MHZ),--scale-mhz $(OWN_IR_MHZ)) $(patsubst srm_top=%,%/report.json,$(filter srm_top=%,$(OWN_RUNS))) \
 	  $(addsuffix /report.json,$(filter-out srm_top=%,$(OWN_RUNS)))
 
 # ECO INSTANCE CHANGES
@@ -403,7 +422,7 @@ own_scan_shift:
 OWN_CASES := $(CURDIR)/tests/cases
 OWN_TESTS := $(CURDIR)/build/own/tests
 test_own_checks: test_flat_timing test_clock_latency test_floorplan_figures test_slvt_share test_ir_drop_sum \
-  test_instance_diff test_scan_shift
+  test_instance_diff test_clock_wiring test_scan_shift
 
 # Expects the command to fail and each pattern among the log's FAIL lines
 own_expect_failure = \
@@ -448,11 +467,27 @@ test_slvt_share:
 	@mkdir -p $(OWN_TESTS)
 	@$(call own_expect_failure,scripts/slvt_share srm_lane $(OWN_CASES)/slvt_share/slvt_lane.def,$(OWN_TESTS)/slvt_share.log,slvt_share,srm_lane: SLVT)
 
-# Lane and top drops that add up to more than 3%, and a translation run without the figure
+# Lane and top drops that add up to more than 3%, and a translation run without the figure. Scaled to 925 MHz,
+# a top and translation pair within 3% goes over, and a lane run without its workload's clock period fails.
 test_ir_drop_sum:
 	@mkdir -p $(OWN_TESTS)
 	@$(call own_expect_failure,scripts/ir_drop_sum $(OWN_CASES)/ir_drop_sum/srm_top.json \
 	  srm_lane=$(OWN_CASES)/ir_drop_sum/srm_lane.json srm_xlate=$(OWN_CASES)/ir_drop_sum/srm_xlate.json,$(OWN_TESTS)/ir_drop_sum.log,ir_drop_sum,srm_top.+.srm_lane srm_xlate:.no.drop)
+	@$(call own_expect_failure,scripts/ir_drop_sum --scale-mhz 925 $(OWN_CASES)/ir_drop_sum/scaled_top.json \
+	  srm_lane=$(OWN_CASES)/ir_drop_sum/scaled_lane.json srm_xlate=$(OWN_CASES)/ir_drop_sum/scaled_xlate.json,$(OWN_TESTS)/ir_drop_sum_scaled.log,ir_drop_sum,srm_xlate.at.925.MHz srm_lane:.no.workload.clock.period)
+	@grep -q "^PASS  srm_top + srm_xlate: " $(OWN_TESTS)/ir_drop_sum_scaled.log \
+	  || { echo "ir_drop_sum failed the measured sum of the scaled case" >&2; exit 1; }
+
+# The B0 lane, whose layout is A0's, passes; the A0 lane with one wire of a clock net moved fails
+CLOCK_WIRING_BASE ?= build/srm_lane/12_final.def
+CLOCK_WIRING_ROUND ?= build/srm_lane_b0/4_final.def
+test_clock_wiring:
+	@mkdir -p $(OWN_TESTS)
+	@scripts/clock_wiring $(CLOCK_WIRING_BASE) $(CLOCK_WIRING_ROUND) > $(OWN_TESTS)/clock_wiring_pass.log \
+	  || { cat $(OWN_TESTS)/clock_wiring_pass.log; echo "clock_wiring failed the B0 lane against A0" >&2; exit 1; }
+	@grep "^PASS  clock wiring" $(OWN_TESTS)/clock_wiring_pass.log
+	@awk -f $(OWN_CASES)/clock_wiring/moved_clock_wire.awk $(CLOCK_WIRING_BASE) > $(OWN_TESTS)/moved_clock_wire.def
+	@$(call own_expect_failure,scripts/clock_wiring $(CLOCK_WIRING_BASE) $(OWN_TESTS)/moved_clock_wire.def,$(OWN_TESTS)/clock_wiring.log,clock_wiring,wiring:.1.of.*segments.removed clock.wiring:.1.of)
 
 # A round that resizes one of 25 instances passes; one that resizes three and moves one fails
 test_instance_diff:
@@ -488,6 +523,9 @@ handoff:
 	@scripts/handoff_manifest $(HANDOFF_DIR)/a0 A0 $(HANDOFF_COMMIT)
 	@for level in $(B0_LEVELS); do $(RUN_LEVEL) LEVEL=$$level handoff_b0_level; done
 	@scripts/handoff_manifest $(HANDOFF_DIR)/b0 B0 $(HANDOFF_COMMIT)
+	@for level in $(B0_LEVELS); do \
+	  $(RUN_LEVEL) LEVEL=$$level handoff_c0_level STEPPING=c0 ROUND=$$($(MAKE) -s --no-print-directory c0_last_round-$$level); done
+	@scripts/handoff_manifest $(HANDOFF_DIR)/c0 C0 $(HANDOFF_COMMIT)
 
 # One level's files: folder, routed database without its suffix, views folder, SPEF, and settings for the SDC
 # session
@@ -517,9 +555,10 @@ handoff_level: views
 
 .PHONY: signoff
 
-# A0 is built and signed off first, then B0's rounds run on the A0 databases and their sign-off runs. The
-# partitions of a stepping are signed off side by side, each on half the cores, and its top after them, since
-# the top's run needs theirs. SIGNOFF_FLAGS (such as --record or --release) goes to every run.
+# A0 is built and signed off first, then B0's rounds run on the A0 databases and their sign-off runs, then
+# C0's rounds, each partition's rounds in order with the two partitions side by side. The partitions of a
+# stepping are signed off side by side, each on half the cores, and its top after them, since the top's run
+# needs theirs. SIGNOFF_FLAGS (such as --record or --release) goes to every run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITION_CORES ?= 6
 signoff_run = signoff run signoff/$(1).toml $(3) -j $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
@@ -539,8 +578,17 @@ signoff:
 	  $(call signoff_stepping,); \
 	  $(RUN_LEVEL) LEVEL=srm_top eco || failed="$$failed eco"; \
 	  $(call signoff_stepping,_b0,$(B0_SIGNOFF_VARS)); \
+	  $(RUN_LEVEL) LEVEL=srm_lane c0_partition NUM_CORES=6 > build/signoff/c0_srm_lane.log 2>&1 & lane=$$!; \
+	  $(RUN_LEVEL) LEVEL=srm_xlate c0_partition NUM_CORES=6 > build/signoff/c0_srm_xlate.log 2>&1 & xlate=$$!; \
+	  wait $$lane || failed="$$failed srm_lane_c0"; \
+	  wait $$xlate || failed="$$failed srm_xlate_c0"; \
+	  cat build/signoff/c0_srm_lane.log build/signoff/c0_srm_xlate.log | grep "^SIGNOFF" || true; \
+	  $(RUN_LEVEL) LEVEL=srm_top eco STEPPING=c0 ROUND=1 || failed="$$failed eco_c0"; \
+	  $(call signoff_run,srm_top_c0,$(SIGNOFF_CORES),$(C0_SIGNOFF_VARS)) || failed="$$failed srm_top_c0"; \
+	  tail -qn 1 build/signoff/srm_top_c0.log; \
 	  $(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
 	  $(MAKE) --no-print-directory own_checks_b0 || failed="$$failed own_checks_b0"; \
+	  $(MAKE) --no-print-directory own_checks_c0 || failed="$$failed own_checks_c0"; \
 	  if [ -n "$$failed" ]; then echo "signoff failed:$$failed" >&2; exit 1; fi
 
 # ---------------------------------------------------------------------------------------------------------

@@ -1,43 +1,89 @@
 # ---------------------------------------------------------------------------------------------------------
-# B0 STEPPING
-# A timing ECO round at the faster stepping's period on a copy of each level's routed A0 database. The A0
-# folders are only read, and every result of a round goes to build/LEVEL_b0. The top's round takes the
-# partitions' B0 views, so the partitions' rounds come first.
+# TIMING ECO STEPPINGS
+# Timing ECO rounds at a faster stepping's period on the routed A0 databases. B0 (850 MHz) took one round. C0
+# (925 MHz) takes numbered rounds, each from the database and the sign-off parasitics of the round before it,
+# the first from A0's. The A0 folders are only read, and every result of a round goes to its own folder. The
+# top's round takes the partitions' views, so the partitions' rounds come first.
 # ---------------------------------------------------------------------------------------------------------
 
 include tools/eco_checks.mk
 
-.PHONY: eco eco_repair eco_route eco_fill eco_final eco_gds eco_views eco_timing eco_instance_diff eco_equivalence \
-  eco_partitions signoff_b0 handoff_b0_level test_eco_checks
+.PHONY: c0_partition eco eco_repair eco_route eco_fill eco_final eco_gds eco_views eco_timing eco_instance_diff eco_equivalence \
+  eco_partitions eco_paths signoff_b0 handoff_b0_level c0_last_round handoff_c0_level test_eco_checks
 
+STEPPING ?= b0
+ROUND ?= 1
 B0_LEVELS := srm_lane srm_xlate srm_top
 B0_PERIOD := 1176.5
+C0_PERIOD := 1081.1
+ECO_PERIOD = $(if $(filter c0,$(STEPPING)),$(C0_PERIOD),$(B0_PERIOD))
+
+# The frozen A0 layout, which every round is counted and proved against
+ECO_BASE_DB = $(CURDIR)/build/$(LEVEL)/12_final
+ECO_BASE_RUN = $(CURDIR)/build/signoff/$(LEVEL)
+
+# C0's last round of each level, whose layout and views its sign-off and the top's round take
+C0_ROUNDS_srm_lane := 2
+C0_ROUNDS_srm_xlate := 3
+C0_ROUNDS_srm_top := 1
+
+# A round starts from the round before it unless named here: the lane's first round moved clock wires, which no
+# later round can put back, so its second round starts again from A0 (eco/README.rst, C0 rounds)
+C0_FROM_srm_lane_r2 := 0
+C0_FROM_srm_xlate_r3 := 1
+
+# SETUP MOVES AND EDITS OF EACH ROUND
+# All of the repair's moves unless named here; a threshold voltage swap keeps every wire. A round's own edits,
+# planned from its paths, come ahead of the repair.
+C0_MOVES_srm_lane_r2 := vt_swap
+C0_MOVES_srm_xlate_r3 := none
+C0_EDITS_srm_xlate_r3 := eco/c0_srm_xlate_r3.tcl
+ECO_EDITS = $(if $(filter c0,$(STEPPING)),$(C0_EDITS_$(LEVEL)_r$(ROUND)))
+
+ifeq ($(STEPPING),c0)
+ECO_PREVIOUS := $(or $(C0_FROM_$(LEVEL)_r$(ROUND)),$(shell echo $$(($(ROUND) - 1))))
+ECO_DIR = $(CURDIR)/build/$(LEVEL)_c0/r$(ROUND)
+ECO_START = $(if $(filter 0,$(ECO_PREVIOUS)),$(ECO_BASE_DB),$(CURDIR)/build/$(LEVEL)_c0/r$(ECO_PREVIOUS)/4_final)
+ECO_SIGNOFF_RUN = $(if $(filter 0,$(ECO_PREVIOUS)),$(ECO_BASE_RUN),$(CURDIR)/build/signoff/$(LEVEL)_c0_r$(ECO_PREVIOUS))
+ECO_BEFORE = $(if $(filter 0,$(ECO_PREVIOUS)),a0,c0r$(ECO_PREVIOUS))
+ECO_AFTER = c0r$(ROUND)
+else
 ECO_DIR = $(CURDIR)/build/$(LEVEL)_b0
-ECO_START = $(CURDIR)/build/$(LEVEL)/12_final
-ECO_SIGNOFF_RUN = $(CURDIR)/build/signoff/$(LEVEL)
+ECO_START = $(ECO_BASE_DB)
+ECO_SIGNOFF_RUN = $(ECO_BASE_RUN)
+ECO_BEFORE = a0
+ECO_AFTER = b0
+endif
 ECO_SIGNOFF_PARASITICS = $(ECO_SIGNOFF_RUN)/parasitics
 
 # MARGINS
-# The round times the A0 layout on the sign-off's own parasitics, and read the lane's setup slack 3 ps under the
-# sign-off's. The nets that it changes keep their A0 parasitics, or none, until they are routed again, so setup
-# keeps 10 ps for their new wires. Hold does not move with the period and the A0 layouts passed hold at FF with
-# 7 to 10 ps, so hold keeps 3 ps and pads no end that meets it.
-export SETUP_ECO_MARGIN := 10
+# B0: the round times the A0 layout on the sign-off's own parasitics, and read the lane's setup slack 3 ps under
+# the sign-off's. The nets that it changes keep their A0 parasitics, or none, until they are routed again, so
+# setup keeps 10 ps for their new wires. C0's margin is derived in eco/README.rst (C0 rounds). Hold does not
+# move with the period and the A0 layouts passed hold at FF with 7 to 10 ps, so hold keeps 3 ps and pads no end
+# that meets it.
+B0_SETUP_MARGIN := 10
+C0_SETUP_MARGIN := 12
+C0_MARGIN_srm_lane_r2 := 8
+export SETUP_ECO_MARGIN := $(if $(filter c0,$(STEPPING)),$(or $(C0_MARGIN_$(LEVEL)_r$(ROUND)),$(C0_SETUP_MARGIN)),$(B0_SETUP_MARGIN))
 export HOLD_ECO_MARGIN := 3
 
-# Every stage of a round runs at the B0 period, with its results and logs in the round's folder
-ECO_ENV = RESULTS_DIR=$(ECO_DIR) LOG_DIR=$(ECO_DIR)/logs REPORTS_DIR=$(ECO_DIR)/reports CLOCK_PERIOD=$(B0_PERIOD) \
-  $(ECO_LIBS)
+# Every stage of a round runs at the stepping's period, with its results and logs in the round's folder
+ECO_ENV = RESULTS_DIR=$(ECO_DIR) LOG_DIR=$(ECO_DIR)/logs REPORTS_DIR=$(ECO_DIR)/reports CLOCK_PERIOD=$(ECO_PERIOD) \
+  $(if $(C0_MOVES_$(LEVEL)_r$(ROUND)),$(if $(filter c0,$(STEPPING)),SETUP_ECO_MOVES=$(C0_MOVES_$(LEVEL)_r$(ROUND)))) \
+  $(if $(ECO_EDITS),SETUP_ECO_EDITS=$(CURDIR)/$(ECO_EDITS)) $(ECO_LIBS)
 
-# The top's round sees the partitions through their B0 views and layouts
+# The top's round sees the partitions through their views and layouts of the same stepping
+ECO_PARTITION_DIR = $(if $(filter c0,$(STEPPING)),$(CURDIR)/build/$(1)_c0/r$(C0_ROUNDS_$(1)),$(CURDIR)/build/$(1)_b0)
 ifeq ($(LEVEL),srm_top)
-ECO_PARTITION_VIEWS := $(foreach level,$(PARTITION_LEVELS),$(CURDIR)/build/$(level)_b0/views/$(level))
+ECO_PARTITION_VIEWS = $(foreach level,$(PARTITION_LEVELS),$(call ECO_PARTITION_DIR,$(level))/views/$(level))
 ECO_LIBS = SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(addsuffix _SS.lib,$(ECO_PARTITION_VIEWS))" \
   FAST_LIB_FILES="$(FAST_LIB_FILES) $(addsuffix _FF.lib,$(ECO_PARTITION_VIEWS))" ADDITIONAL_LIBS=
-ECO_LEFS := $(addsuffix .lef,$(ECO_PARTITION_VIEWS))
-ECO_GDS := $(foreach level,$(PARTITION_LEVELS),$(CURDIR)/build/$(level)_b0/4_final.gds)
-ECO_PARTITION_LIBS := $(addsuffix _SS.lib,$(ECO_PARTITION_VIEWS))
-ECO_BUILD_PARTITIONS ?= 1
+ECO_LEFS = $(addsuffix .lef,$(ECO_PARTITION_VIEWS))
+ECO_GDS = $(foreach level,$(PARTITION_LEVELS),$(call ECO_PARTITION_DIR,$(level))/4_final.gds)
+ECO_PARTITION_LIBS = $(addsuffix _SS.lib,$(ECO_PARTITION_VIEWS))
+# C0's partition views need their rounds' sign-off runs, which make signoff_c0 runs ahead of the top
+ECO_BUILD_PARTITIONS ?= $(if $(filter c0,$(STEPPING)),0,1)
 else
 ECO_LIBS =
 ECO_LEFS :=
@@ -50,14 +96,14 @@ eco_partitions:
 	@for level in $(if $(filter 1,$(ECO_BUILD_PARTITIONS)),$(PARTITION_LEVELS)); do \
 	  $(MAKE) --no-print-directory eco-$$level || exit 1; done
 	@for view in $(ECO_PARTITION_VIEWS); do \
-	  test -s $${view}_SS.lib -a -s $${view}_FF.lib -a -s $${view}.lef || { echo "no B0 views $$view" >&2; exit 1; }; done
+	  test -s $${view}_SS.lib -a -s $${view}_FF.lib -a -s $${view}.lef || { echo "no $(STEPPING) views $$view" >&2; exit 1; }; done
 
 # REPAIR
-# The sign-off run whose parasitics the round reads must have judged the A0 layout as it is now, which its
-# report records as the DEF's SHA-256
+# The sign-off run whose parasitics the round reads must have judged the round's start layout as it is now,
+# which its report records as the DEF's SHA-256
 eco_repair: eco_partitions
-	@test -f $(ECO_START).odb || { echo "no A0 database $(ECO_START).odb" >&2; exit 1; }
-	@judged=$$(jq -r '.inputs["build/$(LEVEL)/12_final.def"] // empty' $(ECO_SIGNOFF_RUN)/report.json 2>/dev/null || true); \
+	@test -f $(ECO_START).odb || { echo "no start database $(ECO_START).odb" >&2; exit 1; }
+	@judged=$$(jq -r '.inputs["$(patsubst $(CURDIR)/%,%,$(ECO_START)).def"] // empty' $(ECO_SIGNOFF_RUN)/report.json 2>/dev/null || true); \
 	  if [ -z "$$judged" ] || [ "$$judged" != "$$(sha256sum < $(ECO_START).def | cut -d' ' -f1)" ]; then \
 	    echo "the sign-off run in $(ECO_SIGNOFF_RUN) did not judge $(ECO_START).def as it is now" >&2; exit 1; fi
 	@for corner in SS FF; do test -s $(ECO_SIGNOFF_PARASITICS)/$$corner.spef \
@@ -65,7 +111,7 @@ eco_repair: eco_partitions
 	@$(ECO_ENV) CHECKPOINT_IN=$(ECO_START).odb CORNERS="$(ROUTE_CORNERS)" \
 	  ECO_PARASITICS="slow $(ECO_SIGNOFF_PARASITICS)/SS.spef fast $(ECO_SIGNOFF_PARASITICS)/FF.spef" \
 	  $(STAGE) 1_repair layout $(CURDIR)/eco/repair.tcl $(ECO_DIR)/1_repair.odb $(ECO_START).odb \
-	  $(ECO_SIGNOFF_PARASITICS)/SS.spef $(ECO_SIGNOFF_PARASITICS)/FF.spef $(ECO_PARTITION_LIBS)
+	  $(ECO_SIGNOFF_PARASITICS)/SS.spef $(ECO_SIGNOFF_PARASITICS)/FF.spef $(ECO_PARTITION_LIBS) $(ECO_EDITS)
 	@grep -h "^Timing\|^ECO" $(ECO_DIR)/logs/1_repair.log
 
 # ROUTING, FILL AND FINAL LAYOUT
@@ -98,21 +144,33 @@ eco_gds: eco_final
 	  tail -1 $(ECO_DIR)/logs/4_gds.log; \
 	fi
 
-# Views, one session a corner; the partitions' serve the top's round
+# Views, one session a corner; the partitions' serve the top's round. B0's come from the round's own
+# extraction, C0's from the parasitics of the round's sign-off run, which the partition's sign-off judges too
+# (eco/README.rst, C0 rounds).
+ECO_VIEW_RUN = $(CURDIR)/build/signoff/$(LEVEL)_c0$(if $(filter srm_top,$(LEVEL)),,_r$(ROUND))
 eco_views: eco_final
+	@if [ $(STEPPING) = c0 ]; then \
+	  judged=$$(jq -r '.inputs["$(patsubst $(CURDIR)/%,%,$(ECO_DIR))/4_final.def"] // empty' $(ECO_VIEW_RUN)/report.json 2>/dev/null || true); \
+	  if [ -z "$$judged" ] || [ "$$judged" != "$$(sha256sum < $(ECO_DIR)/4_final.def | cut -d' ' -f1)" ]; then \
+	    echo "the sign-off run in $(ECO_VIEW_RUN) did not judge $(ECO_DIR)/4_final.def as it is now" >&2; exit 1; fi; \
+	fi
 	@for corner in $(VIEW_CORNERS); do \
 	  case $$corner in SS) libs='$(SLOW_LIB_FILES)';; TT) libs='$(TYPICAL_LIB_FILES)';; FF) libs='$(FAST_LIB_FILES)';; esac; \
-	  $(ECO_ENV) CHECKPOINT_IN=$(ECO_DIR)/4_final.odb VIEW_CORNER=$$corner LIB_FILES="$$libs" \
-	    $(STAGE) views_$$corner layout $(SCRIPTS_DIR)/views.tcl $(ECO_DIR)/views/$(LEVEL)_$$corner.lib \
-	    $(ECO_DIR)/4_final.odb; \
+	  if [ $(STEPPING) = c0 ]; then \
+	    script=$(CURDIR)/eco/views.tcl parasitics=$(ECO_VIEW_RUN)/parasitics/$$corner.spef; \
+	    test -s $$parasitics || { echo "no sign-off parasitics $$parasitics" >&2; exit 1; }; \
+	  else script=$(SCRIPTS_DIR)/views.tcl parasitics=; fi; \
+	  $(ECO_ENV) CHECKPOINT_IN=$(ECO_DIR)/4_final.odb VIEW_CORNER=$$corner LIB_FILES="$$libs" VIEW_PARASITICS=$$parasitics \
+	    $(STAGE) views_$$corner layout $$script $(ECO_DIR)/views/$(LEVEL)_$$corner.lib \
+	    $(ECO_DIR)/4_final.odb $$parasitics; \
 	  grep -h "^Views" $(ECO_DIR)/logs/views_$$corner.log; \
 	  test -s $(ECO_DIR)/views/$(LEVEL)_$$corner.latency; \
 	done
 
 # TIMING BEFORE AND AFTER
-# Both modes at SS and FF: the A0 layout with the sign-off's parasitics, the round's layout with its own
-ECO_SCENES = a0:$(ECO_START).odb:$(ECO_SIGNOFF_PARASITICS)/SS.spef:$(ECO_SIGNOFF_PARASITICS)/FF.spef \
-  b0:$(ECO_DIR)/4_final.odb:$(ECO_DIR)/4_final_SS.spef:$(ECO_DIR)/4_final_FF.spef
+# Both modes at SS and FF: the start layout with its sign-off's parasitics, the round's layout with its own
+ECO_SCENES = $(ECO_BEFORE):$(ECO_START).odb:$(ECO_SIGNOFF_PARASITICS)/SS.spef:$(ECO_SIGNOFF_PARASITICS)/FF.spef \
+  $(ECO_AFTER):$(ECO_DIR)/4_final.odb:$(ECO_DIR)/4_final_SS.spef:$(ECO_DIR)/4_final_FF.spef
 eco_timing: eco_final
 	@for scene in $(ECO_SCENES); do \
 	  IFS=: read stepping database slow fast <<< "$$scene"; \
@@ -127,31 +185,43 @@ eco_timing: eco_final
 	done
 
 # INSTANCE CHANGES AND EQUIVALENCE
-# The round fails when it changed or moved more than the allowed share of the level's instances, added a flop
-# or is not proved equal to the frozen netlist. A round that changed nothing leaves the A0 layout as it was,
-# which the comparison of the two DEF files shows.
+# The round fails when the stepping's rounds together changed or moved more than the allowed share of the
+# level's instances, added a flop or are not proved equal to the frozen netlist. A round that changed nothing
+# leaves the A0 layout as it was, which the comparison of the two DEF files shows.
 ECO_ROUND_DEF = $(ECO_DIR)/4_final.def
 ECO_DIFF_REPORT = $(ECO_DIR)/reports/instance_diff.txt
 eco_instance_diff: eco_final
-	@scripts/instance_diff --limit $(ECO_SHARE_PCT) $(ECO_START).def $(ECO_ROUND_DEF) > $(ECO_DIFF_REPORT) \
-	  || { cat $(ECO_DIFF_REPORT); echo "$(LEVEL): the round is over its share of instances" >&2; exit 1; }
-	@if cmp -s $(ECO_START).def $(ECO_ROUND_DEF); then \
-	  echo "NOTE  $(ECO_ROUND_DEF) equals $(ECO_START).def byte for byte" >> $(ECO_DIFF_REPORT); fi
+	@scripts/instance_diff --limit $(ECO_SHARE_PCT) $(ECO_BASE_DB).def $(ECO_ROUND_DEF) > $(ECO_DIFF_REPORT) \
+	  || { cat $(ECO_DIFF_REPORT); echo "$(LEVEL): the rounds are over their share of instances" >&2; exit 1; }
+	@if cmp -s $(ECO_BASE_DB).def $(ECO_ROUND_DEF); then \
+	  echo "NOTE  $(ECO_ROUND_DEF) equals $(ECO_BASE_DB).def byte for byte" >> $(ECO_DIFF_REPORT); fi
 	@cat $(ECO_DIFF_REPORT)
 
 eco_equivalence: eco_final
-	@key=$$(cat $(ECO_START).v $(ECO_DIR)/4_final.v $(EQUIVALENCE_FROZEN) $(ECO_PARTITION_LIBS) | sha256sum | cut -d' ' -f1); \
+	@key=$$(cat $(ECO_BASE_DB).v $(ECO_DIR)/4_final.v $(EQUIVALENCE_FROZEN) $(ECO_PARTITION_LIBS) | sha256sum | cut -d' ' -f1); \
 	if [ "$$(head -1 $(ECO_DIR)/equivalence.pass 2>/dev/null)" = "$$key" ]; then \
 	  echo "equivalence: netlists unchanged, $$(tail -1 $(ECO_DIR)/equivalence.pass)"; \
 	else \
 	  rm -f $(ECO_DIR)/equivalence.pass; \
-	  PARTITION_LIBS="$(ECO_PARTITION_LIBS)" $(EQUIVALENCE_FROZEN) $(LEVEL) $(ECO_START).v $(ECO_DIR)/4_final.v \
+	  PARTITION_LIBS="$(ECO_PARTITION_LIBS)" $(EQUIVALENCE_FROZEN) $(LEVEL) $(ECO_BASE_DB).v $(ECO_DIR)/4_final.v \
 	    $(ECO_DIR)/equivalence | tee $(ECO_DIR)/equivalence.txt; \
 	  { echo "$$key"; cat $(ECO_DIR)/equivalence.txt; } > $(ECO_DIR)/equivalence.pass; \
 	fi
 
 # ONE ROUND
-eco: eco_gds eco_views eco_timing eco_instance_diff eco_equivalence
+# A C0 round's views follow its sign-off run
+eco: eco_gds $(if $(filter c0,$(STEPPING)),,eco_views) eco_timing eco_instance_diff eco_equivalence
+
+# PATHS AHEAD OF A ROUND
+# Every endpoint within the margin on the start layout and its sign-off parasitics at the slow corner, with the
+# cells on its worst path
+eco_paths:
+	@mkdir -p $(ECO_DIR)/reports
+	@CHECKPOINT_IN=$(ECO_START).odb CLOCK_PERIOD=$(ECO_PERIOD) ECO_PARASITICS=$(ECO_SIGNOFF_PARASITICS)/SS.spef \
+	  LIB_FILES="$(SLOW_LIB_FILES) $(ECO_PARTITION_LIBS)" \
+	  ECO_REPORT=$(ECO_DIR)/reports/paths.txt $(PNR) eco/paths.tcl > $(ECO_DIR)/paths.log 2>&1 \
+	  || { tail -5 $(ECO_DIR)/paths.log; exit 1; }
+	@grep -h "^Timing\|^Paths" $(ECO_DIR)/paths.log
 
 # ---------------------------------------------------------------------------------------------------------
 # B0 SIGN-OFF AND HAND-OFF
@@ -173,11 +243,44 @@ signoff_b0:
 	  done; \
 	  if [ -n "$$failed" ]; then echo "signoff_b0 failed:$$failed" >&2; exit 1; fi
 
-# B0's files of one level for make handoff; the top's SDC is resolved against the partitions' B0 views
+# C0: each partition's rounds in order, each signed off before the next round reads its parasitics, then the
+# views of the last round from its run. A round other than the last may fail its sign-off; the last must pass,
+# and only its run takes SIGNOFF_FLAGS, so that --record keeps the last round's figures.
+# Then the top's round and its sign-off, on the partitions' last rounds.
+C0_PATH_srm_lane := 2
+C0_PATH_srm_xlate := 1 3
+C0_SIGNOFF_VARS = -D lane_run=build/signoff/srm_lane_c0_r$(C0_ROUNDS_srm_lane) \
+  -D xlate_run=build/signoff/srm_xlate_c0_r$(C0_ROUNDS_srm_xlate) -D lane_round=$(C0_ROUNDS_srm_lane) \
+  -D xlate_round=$(C0_ROUNDS_srm_xlate)
+c0_partition:
+	@test "$(lastword $(C0_PATH_$(LEVEL)))" = "$(C0_ROUNDS_$(LEVEL))" \
+	  || { echo "$(LEVEL): the last round of C0_PATH_$(LEVEL) is not C0_ROUNDS_$(LEVEL)" >&2; exit 1; }
+	@for round in $(C0_PATH_$(LEVEL)); do \
+	  $(MAKE) --no-print-directory eco STEPPING=c0 ROUND=$$round || exit 1; \
+	  run=build/signoff/$(LEVEL)_c0_r$$round; \
+	  flags=; [ $$round != $(C0_ROUNDS_$(LEVEL)) ] || flags="$(SIGNOFF_FLAGS)"; \
+	  signoff run signoff/$(LEVEL)_c0.toml -D round=$$round -j $(SIGNOFF_PARTITION_CORES) --out $$run $$flags \
+	    > $$run.log 2>&1 || [ $$round != $(C0_ROUNDS_$(LEVEL)) ] || { tail -n 1 $$run.log; exit 1; }; \
+	  tail -n 1 $$run.log; \
+	done
+	@$(MAKE) --no-print-directory eco_views STEPPING=c0 ROUND=$(C0_ROUNDS_$(LEVEL))
+
+# A stepping's files of one level for make handoff; the top's SDC is resolved against the partitions' views of
+# that stepping. C0's views and SPEF come from the last round's sign-off parasitics.
 handoff_b0_level: eco
 	@$(call handoff_copy,$(HANDOFF_DIR)/b0/$(LEVEL),$(ECO_DIR)/4_final,$(ECO_DIR)/views,$(ECO_DIR)/4_final_SS.spef,\
 	  CLOCK_PERIOD=$(B0_PERIOD) ADDITIONAL_LIBS="$(ECO_PARTITION_LIBS)")
 	@for corner in SS TT FF; do cp $(ECO_DIR)/4_final_$$corner.spef $(HANDOFF_DIR)/b0/$(LEVEL)/$(LEVEL)_$$corner.spef; done
+
+c0_last_round:
+	@echo $(C0_ROUNDS_$(LEVEL))
+
+handoff_c0_level:
+	@$(if $(filter srm_top,$(LEVEL)),,$(MAKE) --no-print-directory eco_views STEPPING=c0 ROUND=$(ROUND))
+	@$(call handoff_copy,$(HANDOFF_DIR)/c0/$(LEVEL),$(ECO_DIR)/4_final,$(ECO_DIR)/views,$(ECO_VIEW_RUN)/parasitics/SS.spef,\
+	  CLOCK_PERIOD=$(C0_PERIOD) ADDITIONAL_LIBS="$(ECO_PARTITION_LIBS)")
+	@for corner in SS TT FF; do \
+	  cp $(ECO_VIEW_RUN)/parasitics/$$corner.spef $(HANDOFF_DIR)/c0/$(LEVEL)/$(LEVEL)_$$corner.spef; done
 
 # ---------------------------------------------------------------------------------------------------------
 # FAILING INPUTS OF THE ROUND'S CHECKS

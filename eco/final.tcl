@@ -19,7 +19,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 foreach name {SS TT FF} { write_spef $::env(RESULTS_DIR)/4_final_$name.spef }
 foreach {corner name} {slow SS fast FF} { read_spef -corner $corner $::env(RESULTS_DIR)/4_final_$name.spef }
 report_parasitic_annotation
-report_corners b0
+report_corners final
 
 set report $::env(REPORTS_DIR)/final.rpt
 report_check_types -max_delay -min_delay -clock_gating_setup -clock_gating_hold -max_slew -max_capacitance -max_fanout -digits 1 > $report

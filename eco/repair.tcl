@@ -9,7 +9,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # without loads, so the drivers of such nets are listed as unannotated.
 foreach {corner spef} $::env(ECO_PARASITICS) { read_spef -corner $corner $spef }
 report_parasitic_annotation -report_unannotated
-report_corners a0
+report_corners start
 
 # STARTING POINT
 # Fillers come out first, to leave room for new and resized cells
@@ -52,9 +52,19 @@ puts "ECO: clock tree held, [llength $held] nets and cells"
 # REPAIR
 # Only sizes, buffers and copies of gates: no logic is rebuilt, no clock latency is moved and no placed cell
 # outside the repair is pushed aside. Hold repair pads ends that already meet its margin unless told not to.
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_ECO_MARGIN) -skip_remap -skip_last_gasp -skip_cell_moves \
-  -skip_placing_again
+# The incremental global route strips the wires of every net that the repair touches, so a round of threshold
+# voltage swaps alone runs without it and keeps every wire.
+set moves [expr {[info exists ::env(SETUP_ECO_MOVES)] ? $::env(SETUP_ECO_MOVES) : ""}]
+set swaps_only [expr {$moves eq "vt_swap"}]
+if {!$swaps_only} { global_route -start_incremental }
+if {[info exists ::env(SETUP_ECO_EDITS)]} {
+  source $::env(SETUP_ECO_EDITS)
+  report_corners edits
+}
+if {$moves ne "none"} {
+  repair_timing -setup -setup_margin $::env(SETUP_ECO_MARGIN) -skip_remap -skip_last_gasp -skip_cell_moves \
+    -skip_placing_again {*}[expr {$moves eq "" ? {} : [list -sequence $moves]}]
+}
 report_corners setup_repair
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -hold_missed_only -skip_placing_again
@@ -76,11 +86,35 @@ foreach name [dict keys $start_masters] {
   if {[$block findInst $name] eq "NULL"} { lappend removed $name }
 }
 
+# THRESHOLD VOLTAGE SWAPS
+# A cell swapped to another threshold voltage keeps its outline and pin shapes, so it stays where it is and
+# its wires stay too
+proc pin_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  lsort $shapes
+}
+set db [ord::get_db]
+dict for {name kind} $changed {
+  if {$kind ne "resized"} continue
+  set inst [$block findInst $name]
+  if {[pin_shapes [$inst getMaster]] eq [pin_shapes [$db findMaster [dict get $start_masters $name]]]} {
+    dict set changed $name swapped
+  }
+}
+
 # INCREMENTAL PLACEMENT
-# Cells that the repair left alone are locked, so that only new and resized cells find their sites
+# Cells that the repair left alone or only swapped are locked, so that only new and resized cells find sites
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && (![dict exists $changed $name] || [dict get $changed $name] eq "swapped")} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -104,21 +138,27 @@ foreach net [$block getNets] {
   set touched [expr {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]}]
   foreach iterm [$net getITerms] {
     if {$touched} break
-    set touched [dict exists $changed [[$iterm getInst] getName]]
+    set inst_name [[$iterm getInst] getName]
+    set touched [expr {[dict exists $changed $inst_name] && [dict get $changed $inst_name] ne "swapped"}]
   }
   if {!$touched} continue
   lappend rerouted $name
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental
+if {!$swaps_only} {
+  global_route -end_incremental
+} elseif {[llength $rerouted] || [llength $removed]} {
+  error "a round of threshold voltage swaps changed [llength $rerouted] nets and removed [llength $removed] cells"
+}
 
 foreach item $held { $item setDoNotTouch 0 }
 
 # RECORD
-set counts [dict create added 0 resized 0 moved 0]
+set counts [dict create added 0 resized 0 swapped 0 moved 0]
 foreach kind [dict values $changed] { dict incr counts $kind }
-puts [format "ECO: %d added, %d resized, %d removed, %d moved, %d nets routed again" [dict get $counts added] \
-  [dict get $counts resized] [llength $removed] [dict get $counts moved] [llength $rerouted]]
+puts [format "ECO: %d added, %d resized, %d swapped to another threshold voltage, %d removed, %d moved, %d nets routed again" \
+  [dict get $counts added] [dict get $counts resized] [dict get $counts swapped] [llength $removed] \
+  [dict get $counts moved] [llength $rerouted]]
 set file [open $::env(REPORTS_DIR)/eco_changes.txt w]
 dict for {name kind} $changed { puts $file "$kind $name [[[$block findInst $name] getMaster] getName]" }
 foreach name $removed { puts $file "removed $name [dict get $start_masters $name]" }

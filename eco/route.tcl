@@ -4,9 +4,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # DETAILED ROUTE
-# Sound wires stay; the nets that the repair opened are routed from their global routes
+# Sound wires stay; the nets that the repair opened are routed from their global routes. The router reroutes
+# nets around it and clock nets too, so it runs only where a net lacks its wires.
+set open_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr open_nets }
+}
+puts "ECO: $open_nets nets without wires"
 set violations $::env(REPORTS_DIR)/route_drc.rpt
-detailed_route -output_drc $violations -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+if {$open_nets} {
+  detailed_route -output_drc $violations -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
 
 # ANTENNAS
 # The kit has no diode cell, so antennas are cured with metal bridges alone, which add no instance. Bridges

@@ -1,0 +1,24 @@
+# One session for each corner, as the A0 views. The ports get no driving cell, since the view's arcs must not
+# carry the slow corner's driver.
+set ::views_without_drivers 1
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# PARASITICS
+# Those of the round's sign-off run, so that the view times what the partition's own sign-off judged
+read_spef $::env(VIEW_PARASITICS)
+report_parasitic_annotation
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set latency [mean_clock_arrival $::env(CLOCK_PORT)]
+puts [format "Views %s: mean clock latency %.1f ps" $::env(VIEW_CORNER) $latency]
+
+# VIEWS
+set views $::env(RESULTS_DIR)/views
+file mkdir $views
+set file [open $views/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).latency w]
+puts $file [format %.1f $latency]
+close $file
+write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) $views/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
+if {$::env(VIEW_CORNER) eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+}
