@@ -4,10 +4,15 @@ Derwent-SRM integration notes
 
 Derwent-SRM is placed once per 400G port, between the ACK parser, the transmit
 pipeline and the transmit scheduler. It is delivered as a hard block of
-370 x 200 um in two steppings, A0 at 820 MHz and B0 at 850 MHz, with the same
-outline, pins, clock tree and port budgets as shares of the period. B0 is A0
-after timing ECO rounds that resize and buffer logic cells only, so either
-stepping can be placed in the same floorplan. Its ports, word formats and registers are
+370 x 200 um in three steppings, A0 at 820 MHz, B0 at 850 MHz and C0 at
+925 MHz, with the same outline, pins, clock tree and port budgets as shares of
+the period. Each faster stepping is built by timing ECO rounds on the routed
+A0 layout. B0's round found no failing path and changed nothing, so B0's
+layout is A0's. C0 changes logic cells only: 226 cells of each lane swapped to
+another threshold voltage, and in translation 19 cells resized or swapped and
+one load of a buffer tree moved to an earlier buffer. The top's own logic is
+A0's in every stepping, so any stepping can be placed in the same floorplan.
+Its ports, word formats and registers are
 specified in Derwent-SRM interface, and its internal structure in Derwent-SRM
 plan.
 
@@ -48,19 +53,22 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * - clock
      - A0 period (ns)
      - B0 period (ns)
+     - C0 period (ns)
      - shift period (ns)
    * - ``clk``
      - 1.2195
      - 1.1765
+     - 1.0811
      - 10
    * - ``axi_clk``
      - 2.439
      - 2.353
+     - 2.1622
      - 10
 
 ``axi_clk`` must come from the same source as ``clk``, divided by two, with
@@ -114,38 +122,46 @@ registers share cancels. Sign-off holds every register on a port path within
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 25 25
+   :widths: 31 13 19 19 18
 
    * - ports
      - budget
      - A0 (ps)
      - B0 (ps)
+     - C0 (ps)
    * - ``upd_*`` in and out
      - 65%
      - 792.7
      - 764.7
+     - 702.7
    * - ``sack_*`` in and out
      - 45%
      - 548.8
      - 529.4
+     - 486.5
    * - ``seg_*`` in and out
      - 40%
      - 487.8
      - 470.6
+     - 432.4
    * - ``s_axi_*`` in and out, of ``axi_clk``
      - 50%
      - 1219.5
      - 1176.5
+     - 1081.1
    * - ``rst_n``
      - 50%
      - 609.8
      - 588.3
+     - 540.6
    * - ``axi_rst_n``, of ``axi_clk``
      - 50%
      - 1219.5
      - 1176.5
+     - 1081.1
    * - scan ports in shift mode, of 10 ns
      - 40%
+     - 4000
      - 4000
      - 4000
 
@@ -162,6 +178,9 @@ The scheduler acts on an update in the cycle it arrives. ``upd_valid`` and
 scheduler asserts ``upd_ready`` only in a cycle in which it takes the update,
 and it may compute ``upd_ready`` from ``upd_valid`` and ``upd_data`` within
 that cycle (Derwent-SRM interface, section Update port).
+
+The scheduler shares the block's clock, so with C0 it runs at 925 MHz as well,
+and the update port leaves it 702.7 ps of the 1081.1 ps period.
 
 Transmit side
 =============
@@ -237,7 +256,9 @@ so that a view holds its own corner's delays, and without a driving cell on
 the ports, which the top's own cells drive. Each view also records its
 registers' mean clock latency, from which the top's tree clocks the
 partition's pin. The views of each stepping come from that stepping's
-routed partitions. Flat timing of the whole block (all levels' netlists and
+routed partitions. C0's views are written from the parasitics of the
+partitions' own sign-off runs, so that the top times each partition as its
+sign-off did. Flat timing of the whole block (all levels' netlists and
 parasitics) agrees with the top's sign-off on the views and is run with
 every release.
 
@@ -268,4 +289,4 @@ names each file.
    * - SDC
      - constraints of the functional and shift modes
 
-The routed databases of both steppings are handed over as well.
+The routed databases of every stepping are handed over as well.

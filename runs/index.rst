@@ -235,6 +235,67 @@ netlists were not kept have no size figure.
      - 9,361
      - 13,306
 
+   * - C1
+     - ``srm_lane``
+     - C0 round 1 (set aside, clock wires moved), whole sign-off: FAIL (slack)
+     - -2.8 at 1081.1
+     - 3 endpoints failing
+     - +9.5 FF
+     - 0
+     - 0
+     - 11,296
+     - 13,526
+   * - C1
+     - ``srm_lane``
+     - C0 round 2 (threshold voltage swaps), whole sign-off: PASS
+     - +8.2 at 1081.1
+     - 0
+     - +9.6 FF
+     - 0
+     - 0
+     - 11,296
+     - 13,526
+   * - C1
+     - ``srm_xlate``
+     - C0 round 1, whole sign-off: FAIL (slack)
+     - -3.1 at 1081.1
+     - 1 endpoint failing
+     - +9.8 FF
+     - 0
+     - 0
+     - 11,637
+     - 14,325
+   * - C1
+     - ``srm_xlate``
+     - C0 round 2, stopped at the instance check (7.19%)
+     - +8.6 at 1081.1 (flow)
+     - 0
+     - +10.2 FF (flow)
+     - 0
+     - 0
+     - 11,637
+     - not kept
+   * - C1
+     - ``srm_xlate``
+     - C0 round 3 (one edit), whole sign-off: PASS
+     - +4.5 at 1081.1
+     - 0
+     - +9.8 FF
+     - 0
+     - 0
+     - 11,637
+     - 14,325
+   * - C1
+     - ``srm_top``
+     - C0 round 1 (no change), whole sign-off: frozen open (tool), levels failed on partition runs made before their record; levels PASS on the recorded runs
+     - +54.9 at 1081.1
+     - 0
+     - +8.1 FF
+     - 0
+     - 0
+     - 9,361
+     - 13,306
+
 R1 to R3 and R7 rows give the flow's own routed timing; R4, R6 and A0 setup
 at 1219.5 ps and hold come from the whole sign-off runs, setup at 1176.5 ps
 from the flow. Records: ``s1_first_synthesis.rst``, ``p1_first_placement.rst``,
@@ -242,6 +303,7 @@ from the flow. Records: ``s1_first_synthesis.rst``, ``p1_first_placement.rst``,
 and R4), ``r5_top_routed.rst`` (R5 and R6), ``f1_flat_timing.rst`` (own checks across the
 hierarchy on R4 and R6), ``r7_a0_closure.rst`` (R7 and the A0 run), ``e1_b0_round.rst`` (the
 first B0 round; its WNS is at the B0 period only), ``v1_release.rst`` (the
-release run of commit c8c04cb, every configuration with the release bars).
+release run of commit c8c04cb, every configuration with the release bars),
+``c1_c0_rounds.rst`` (the C0 rounds; WNS at the C0 period only).
 ``signoff.csv`` holds the figures of the whole runs, written by
 ``signoff run --record``.

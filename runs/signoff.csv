@@ -33,6 +33,23 @@ srm_lane_b0,setup_slack_ns,0.07502
 srm_lane_b0,synth_cells,11296
 srm_lane_b0,timed_endpoints,9782
 srm_lane_b0,wire_length_um,166941
+srm_lane_c0,bench_cycles,6947
+srm_lane_c0,bench_idle_latency_cycles,15
+srm_lane_c0,bench_sack_lost_cycles,0
+srm_lane_c0,bench_stream_end_ns,7352
+srm_lane_c0,bench_stream_start_ns,1949
+srm_lane_c0,cell_area_um2,2006.47
+srm_lane_c0,core_area_um2,3605.2
+srm_lane_c0,die_area_um2,10103.4
+srm_lane_c0,excepted_endpoints,0
+srm_lane_c0,exceptions,2
+srm_lane_c0,hold_slack_ns,0.009578
+srm_lane_c0,period_ns,1.0811
+srm_lane_c0,power_mw,24.0595
+srm_lane_c0,setup_slack_ns,0.008226
+srm_lane_c0,synth_cells,11296
+srm_lane_c0,timed_endpoints,9782
+srm_lane_c0,wire_length_um,166941
 srm_top,bench_cycles,6947
 srm_top,bench_idle_latency_cycles,15
 srm_top,bench_sack_lost_cycles,0
@@ -67,6 +84,23 @@ srm_top_b0,setup_slack_ns,0.119878
 srm_top_b0,synth_cells,9361
 srm_top_b0,timed_endpoints,19536
 srm_top_b0,wire_length_um,148271
+srm_top_c0,bench_cycles,6947
+srm_top_c0,bench_idle_latency_cycles,15
+srm_top_c0,bench_sack_lost_cycles,0
+srm_top_c0,bench_stream_end_ns,7352
+srm_top_c0,bench_stream_start_ns,1949
+srm_top_c0,cell_area_um2,2508.04
+srm_top_c0,core_area_um2,72690.8
+srm_top_c0,die_area_um2,74000
+srm_top_c0,excepted_endpoints,0
+srm_top_c0,exceptions,2
+srm_top_c0,hold_slack_ns,0.008132
+srm_top_c0,period_ns,1.0811
+srm_top_c0,power_mw,142.509
+srm_top_c0,setup_slack_ns,0.054934
+srm_top_c0,synth_cells,9361
+srm_top_c0,timed_endpoints,19536
+srm_top_c0,wire_length_um,148271
 srm_xlate,bench_cycles,6947
 srm_xlate,bench_idle_latency_cycles,15
 srm_xlate,bench_sack_lost_cycles,0
@@ -101,3 +135,20 @@ srm_xlate_b0,setup_slack_ns,0.080457
 srm_xlate_b0,synth_cells,11637
 srm_xlate_b0,timed_endpoints,11952
 srm_xlate_b0,wire_length_um,127929
+srm_xlate_c0,bench_cycles,6947
+srm_xlate_c0,bench_idle_latency_cycles,15
+srm_xlate_c0,bench_sack_lost_cycles,0
+srm_xlate_c0,bench_stream_end_ns,7352
+srm_xlate_c0,bench_stream_start_ns,1949
+srm_xlate_c0,cell_area_um2,2137.18
+srm_xlate_c0,core_area_um2,3979.41
+srm_xlate_c0,die_area_um2,10482.4
+srm_xlate_c0,excepted_endpoints,0
+srm_xlate_c0,exceptions,2
+srm_xlate_c0,hold_slack_ns,0.009771
+srm_xlate_c0,period_ns,1.0811
+srm_xlate_c0,power_mw,44.3222
+srm_xlate_c0,setup_slack_ns,0.004525
+srm_xlate_c0,synth_cells,11637
+srm_xlate_c0,timed_endpoints,11952
+srm_xlate_c0,wire_length_um,127956
