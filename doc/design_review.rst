@@ -10,8 +10,9 @@ of the revised plan gave the cases R2-1 to R2-5. The fix of R2-2 changed the
 architecture, so the change itself was reviewed against the same cases (row
 CH1). Rows MC1, SY1 and TS1 are faults that the Murphi models, the first
 synthesis and the top's global route found in the plan. Rows FT1 and CL1 are
-faults that our own checks across the hierarchy found in A0, and RV1 to RV6
-come from a reading of the repository after the first sign-off.
+faults that our own checks across the hierarchy found in A0, RV1 to RV6
+come from a reading of the repository after the first sign-off, and RV7 and
+RV8 from a reading of release 1.0.
 
 Short names in the last column (workload, append and so on) are runs of the
 top testbench ``srm_tb``. The other entries are runs of the flow, of sign-off,
@@ -277,3 +278,10 @@ of the four-state simulation or of the Murphi models (``make model``).
      - The table gives synthesized cells and final-netlist cells (fillers
        and taps left out) in columns of their own.
      - run table
+   * - RV8
+     - The integration notes said that B0 is A0 after rounds that resize
+       and buffer logic cells, though B0's round changed nothing.
+     - minor
+     - The notes state that B0's layout is A0's, which cells C0 changes,
+       and that every stepping places in the same floorplan.
+     - integration notes; runs E1 and C1

@@ -809,6 +809,19 @@ ECO then changes nothing, the sign-off's frozen check cannot compare the two
 layouts (it refuses a start equal to the final layout), and the round's own
 instance diff and equivalence proof stand in for it.
 
+C0 ECO
+======
+
+C0 reaches 925 MHz (1081.1 ps) by the same kind of rounds under B0's rules,
+with the 4% counted from A0 over all of a level's rounds. At 1081.1 ps the
+A0 lane misses by 20.4 ps on 51 endpoints of the merge loop, translation by
+14.9 ps on one adder path, and the top holds about 50 ps. The lane closes by
+threshold voltage swaps alone (226 cells, 1.67%), which keep every wire and
+so every clock wire; translation closes with 19 cells resized or swapped and
+one load of a buffer tree moved to an earlier buffer. The top's own logic is
+unchanged. The rounds, including two set aside, are in the run records
+(``eco/`` for the scripts).
+
 Verification
 ============
 

@@ -7,12 +7,15 @@ merges every range into the acknowledgement state of its connection and sends
 the transmit scheduler one update per range. It is implemented in ASAP7 as a
 top level (`srm_top`), a translation partition (`srm_xlate`) and a merge lane
 partition (`srm_lane`) placed four times, with 25 SRAM macros. The base
-stepping A0 closes at 820 MHz; stepping B0 reaches 850 MHz by timing ECO on
-the routed A0 databases, with no RTL change.
+stepping A0 closes at 820 MHz. Steppings B0 (850 MHz) and C0 (925 MHz) are
+built by timing ECO rounds on the routed A0 databases, with no RTL change.
 
 ![srm_top routed, 370 x 200 um](runs/pictures/r7_srm_top_routed.png)
 
 ## Status
+
+The C0 figures below come from run C1 (`runs/c1_c0_rounds.rst`, layouts of
+commit 11042a2); A0 and B0 are as released in 1.0.
 
 A0 is closed and frozen at commit 9ae9b21. `make signoff` from a clean
 checkout of that commit rebuilt every level to GDS and gave SIGNOFF PASS at
@@ -39,22 +42,34 @@ Liberty, netlist, SPEF, SDC and routed database of every level for both
 steppings, with a manifest; the ECO scripts are in `eco/` and the per-round
 figures in `runs/e1_b0_round.rst`.
 
-| target | specification | A0 (820 MHz) | B0 (850 MHz) |
-| --- | --- | --- | --- |
-| core clock | 1219.5 ps (A0), 1176.5 ps (B0) | setup +97.8 (lane), +123.5 (translation), +134.9 (top) ps at SS; run A0, 9ae9b21 | setup +75.0, +80.5, +119.9 ps at SS; run E1, 8e46d06 |
-| hold, SS and FF | 8 ps uncertainty | FF +9.6, +9.8, +8.1 ps; run A0, 9ae9b21 | FF +9.6, +9.8, +8.1 ps; run E1 |
-| flat timing across the levels | setup and hold met in both modes | setup +114.7 ps (SS), hold +8.1 ps (FF); at 1176.5 ps setup +71.7 ps; run A0 | setup +71.7 ps (SS), hold +8.1 ps (FF), both modes at 1176.5 ps; run E1 |
-| port registers from the mean clock arrival | at most 30 ps | at most 24.9 ps flat (translation, SS); run A0 | at most 24.9 ps flat (translation, SS); run E1 |
-| SACK blocks lost beyond appends and splits | 0 | 0; `srm_tb` workload, run A0 | same RTL |
-| idle latency, block to last update | at most 18 cycles | 15; run A0 | same RTL |
-| utilization, lane / translation | 52% / 54% | 51.2% / 54.3%; run A0 | unchanged (frozen layout) |
-| top outline | about 2:1, channels at most 12 um | 370 x 200 um (1.85:1), channels 11.68 to 11.92 um; run A0 | frozen |
-| die area goals | lane 10,250, translation 10,650, top 74,500 um2 | 10,103, 10,482, 74,000 um2; run A0 | frozen |
-| SLVT share of cells | at most 32% per level | 11.1%, 16.3%, 4.4%; run A0 | unchanged |
-| static IR drop | 3% per rail: 1.0% per partition, 2.0% top | 0.38%, 0.46%, 1.46% (sums 1.84% and 1.92%); run A0 | 0.40%, 0.47%, 1.49% (sums 1.89% and 1.97%); run E1 |
-| cells | 112,000 first estimated; 65,964 in the corrected plan | 66,182 synthesized (4 x 11,296 + 11,637 + 9,361); run A0 | the A0 netlists, unchanged by the ECO |
-| sign-off verdict | SIGNOFF PASS | PASS at all three levels; run A0 | OPEN at all three levels (frozen check, see above); run E1 |
-| B0 ECO change | at most 4% of instances per level | | 0 of 13,530, 14,334 and 13,311 instances (0.00%), no flop added, netlists proved equal to A0; run E1 |
+C0 runs at 925 MHz (1081.1 ps) and is built by ECO rounds on the A0
+databases under B0's rules (run C1). The lane closed in its second round, 226
+threshold voltage swaps from A0 that change no wire; translation closed in its
+third round, one load of a buffer tree moved on top of the 19 cells of its
+first round. `srm_lane_c0` and `srm_xlate_c0` give SIGNOFF PASS. The top had
+no failing path with the C0 partition views, so its round changed nothing and
+`srm_top_c0` is open on the frozen check alone, as B0 is, with every other
+check passing. C0's margins are thin: +8.2 ps (lane) and +4.5 ps
+(translation) of setup at sign-off, and the top's minimum-period check of
+translation's view holds 3.2 ps.
+
+| target | specification | A0 (820 MHz) | B0 (850 MHz) | C0 (925 MHz) |
+| --- | --- | --- | --- | --- |
+| core clock | 1219.5 ps (A0), 1176.5 ps (B0), 1081.1 ps (C0) | setup +97.8 (lane), +123.5 (translation), +134.9 (top) ps at SS; run A0, 9ae9b21 | setup +75.0, +80.5, +119.9 ps at SS; run E1, 8e46d06 | setup +8.2, +4.5, +54.9 ps at SS; run C1, 11042a2 |
+| hold, SS and FF | 8 ps uncertainty | FF +9.6, +9.8, +8.1 ps; run A0, 9ae9b21 | FF +9.6, +9.8, +8.1 ps; run E1 | FF +9.6, +9.8, +8.1 ps; run C1 |
+| flat timing across the levels | setup and hold met in both modes | setup +114.7 ps (SS), hold +8.1 ps (FF); at 1176.5 ps setup +71.7 ps; run A0 | setup +71.7 ps (SS), hold +8.1 ps (FF), both modes at 1176.5 ps; run E1 | setup +3.2 ps (SS), hold +8.1 ps (FF), both modes at 1081.1 ps; run C1 |
+| partitions' views at the top | minimum period within the period | met; run A0 | met; run E1 | 1,073.0 ps (lane), 1,077.9 ps (translation); run C1 |
+| port registers from the mean clock arrival | at most 30 ps | at most 24.9 ps flat (translation, SS); run A0 | at most 24.9 ps flat (translation, SS); run E1 | at most 24.9 ps flat (translation, SS); run C1 |
+| SACK blocks lost beyond appends and splits | 0 | 0; `srm_tb` workload, run A0 | same RTL | 0; run C1 |
+| idle latency, block to last update | at most 18 cycles | 15; run A0 | same RTL | 15; run C1 |
+| utilization, lane / translation | 52% / 54% | 51.2% / 54.3%; run A0 | unchanged (frozen layout) | unchanged (no cell added) |
+| top outline | about 2:1, channels at most 12 um | 370 x 200 um (1.85:1), channels 11.68 to 11.92 um; run A0 | frozen | frozen |
+| die area goals | lane 10,250, translation 10,650, top 74,500 um2 | 10,103, 10,482, 74,000 um2; run A0 | frozen | frozen |
+| SLVT share of cells | at most 32% per level | 11.1%, 16.3%, 4.4%; run A0 | unchanged | 11.7%, 16.2%, 4.4%; run C1 |
+| static IR drop | 3% per rail: 1.0% per partition, 2.0% top | 0.38%, 0.46%, 1.46% (sums 1.84% and 1.92%); run A0 | 0.40%, 0.47%, 1.49% (sums 1.89% and 1.97%); run E1 | 0.43%, 0.52%, 1.57% (sums 2.00% and 2.08%; 2.00% and 2.08% with every current at 925 MHz); run C1 |
+| cells | 112,000 first estimated; 65,964 in the corrected plan | 66,182 synthesized (4 x 11,296 + 11,637 + 9,361); run A0 | the A0 netlists, unchanged by the ECO | the A0 netlists; no cell added |
+| sign-off verdict | SIGNOFF PASS | PASS at all three levels; run A0 | OPEN at all three levels (frozen check, see above); run E1 | PASS (lane, translation), OPEN (top, frozen check); run C1 |
+| ECO change | at most 4% of instances per level, counted from A0 | | 0 of 13,530, 14,334 and 13,311 instances (0.00%), no flop added, netlists proved equal to A0; run E1 | 226 (1.67%), 19 (0.13%) and 0 instances changed, none moved, no flop added, clock wiring equal to A0, netlists proved equal to A0; run C1 |
 
 Figures through an SRAM rest on the kit's typical-only SRAM views with a 10%
 derate, and SRAM power on the specification's figure per macro; both are
@@ -72,6 +87,17 @@ no logic was added to reach the first estimate.
   comparisons run outside the repository, and the window property that two of
   them assume was not proved by induction.
 - Fast-corner hold margins are thin: +8.1 to +9.8 ps at each level.
+- C0's setup margins are thin: +8.2 ps (lane) and +4.5 ps (translation) at
+  sign-off, +3.2 ps flat, and the top's minimum-period check of
+  translation's view holds 3.2 ps. The C0 views are written from the
+  partitions' sign-off parasitics; the flow's own extraction reads them 6 to
+  12 ps slower.
+- The top's C0 round, like every B0 round, changed nothing, so the sign-off
+  command's frozen check stops on it (`signoff/pending`); the instance diff,
+  the clock-wiring comparison and the equivalence proof stand in.
+- The lane's first C0 round and translation's second were set aside (clock
+  wires moved; 7.19% of instances changed); only their records remain, and
+  `make signoff` runs the rounds on the path to each last round.
 - DRC runs on sampled windows at the top; the kit has no LVS deck, so the
   metal is traced to the cells' pins only.
 - The Murphi lane model leaves out single-bit errors, appends and the merge
@@ -94,7 +120,7 @@ no logic was added to reach the first estimate.
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `scripts/` | own checks and small generators |
 | `designs/` | design descriptions for sign-off, written by `scripts/design_json` |
-| `eco/` | the B0 timing ECO round and its make rules |
+| `eco/` | the B0 and C0 timing ECO rounds and their make rules |
 | `runs/` | run table, run records, pictures and the recorded sign-off figures |
 
 ## Tools
@@ -110,11 +136,11 @@ as installed; rumur (Debian) runs the Murphi models.
     make check                 # the CI set (the test command): sign-off function groups, lane flow
                                # to global placement, equivalence, four-state run, early checks of
                                # every level, and the own checks' failing inputs
-    make signoff               # A0 of every level to GDS, its whole sign-off, the B0 ECO rounds and
-                               # their sign-off, and the own checks of both steppings
+    make signoff               # A0 of every level to GDS, its whole sign-off, the B0 and C0 ECO
+                               # rounds and their sign-off, and the own checks of every stepping
     make handoff               # GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of each level
                                # and stepping, with a manifest
-    make eco-srm_lane          # one B0 round (also srm_xlate, srm_top)
+    make eco-srm_lane          # one B0 round (also srm_xlate, srm_top); STEPPING=c0 ROUND=N for C0
     make flow-srm_lane         # one level through the flow (also srm_xlate, srm_top)
     make model                 # Murphi models, outside CI
 
