@@ -7,6 +7,7 @@ include flow/platform.mk
 include tools/tools.mk
 include tools/checks.mk
 include murphi/model.mk
+include formal/mutants.mk
 
 LEVELS := srm_lane srm_xlate srm_top
 LEVEL ?= srm_lane

@@ -285,3 +285,15 @@ of the four-state simulation or of the Murphi models (``make model``).
      - The notes state that B0's layout is A0's, which cells C0 changes,
        and that every stepping places in the same floorplan.
      - integration notes; runs E1 and C1
+   * - RV7
+     - The reasons for the lane's four surviving mutants rested on SAT
+       comparisons outside the repository, and the window property that
+       they assume was not proved.
+     - major
+     - ``make mutant_proofs`` runs every comparison with and without its
+       property; 24, 90 and 98 are proved under the window property, 21 is
+       undecided, and the window property is not proved, so the target
+       fails and the item stays open. The two-error case of mutant 21 does
+       not stack errors; a poisoned line's open-connection word differs at
+       the lane's port only, which the top drops.
+     - ``make mutant_proofs``, run M1 (plan, Lane mutants)

@@ -873,12 +873,14 @@ Lane mutants
 ------------
 
 The lane's sign-off catches 28 of its 30 mutants and 18 of its 20 control
-mutants. The four that survive change logic whose effect no legal input
-sequence brings to a port. We showed each by a SAT comparison of the RTL with
-the mutated copy under the stated property, run once without the property to
-see it fail. These proofs were run outside the repository and are not part
-of CI, and the window property that two of them assume rests on the
-specification and the bench, since its inductive proof did not finish.
+mutants. The four that survive change logic whose effect the top's bench
+cannot bring to a port of the block. ``make mutant_proofs`` (outside CI)
+compares the lane with each mutated copy in one miter by a one-step
+induction under the stated property, and runs each comparison once without
+the property, where it must fail. The target fails as a whole while the
+window property that all four rest on stays unproved: its merge lemma and the
+lane's induction did not finish within 600 s, and mutant 21's comparison is
+undecided. Results and times are in the run records (M1).
 
 .. list-table::
    :header-rows: 1
@@ -886,29 +888,34 @@ specification and the bench, since its inductive proof did not finish.
 
    * - mutant
      - change
-     - why no port shows it
+     - why no port of the block shows it
    * - 21 (all)
      - ``arm_bit[2]`` stuck at 1 in ``srm_lane``: an injected error lands on
        bit p | 4 instead of p
-     - Both bits lie in the same codeword. A single error is corrected to the
-       same line with the same flags, whichever bit it hits. A double error
-       marks the line poisoned in both designs, and a poisoned line's data
-       never reaches a port: no merge, no write, and an update with
-       ``cum_seq``, ``hole_end`` and ``newly_covered`` at 0. The open that
-       clears it writes ``open_csn`` and no ranges.
+     - Both bits lie in the same codeword, and a single error is corrected
+       to the same line with the same flags whichever bit it hits (proved
+       for all inputs). Two injections into one line at p and p | 4, the
+       second before any read corrects the first, do not stack: the second
+       range takes the line from the write stage and its write stores the
+       whole encoded line again (simulated, run M1). A double error differs only
+       in the update word of a later open connection, which carries
+       ``newly_covered`` from the poisoned line's ``cum_seq`` (``lupd_data``
+       with ``lupd_cmd`` high); the top drops command words, so the block's
+       ports and the bench cannot see it. The comparison under the window
+       property is undecided.
    * - 24 (all), 90 (control)
      - ``!last_beyond`` forced in ``u_merge.right`` and
        ``u_merge.stops_higher``
      - They differ only when the range ends 4,096 or more beyond
-       ``cum_seq``. A range is at most 248 CSNs long (interface, Translation), and every
-       held range lies in the window (interface, Merge), so the comparison gives 0 in
-       both designs.
+       ``cum_seq``. A range is at most 248 CSNs long (interface,
+       Translation), and every held range lies in the window (interface,
+       Merge). Proved under that property, which is not itself proved.
    * - 98 (control)
      - the first operand of ``range_wraps`` inverted when ``last_beyond`` is
        set
      - ``range_wraps`` reaches ``cum_seq`` only for a range that covers
        ``cum_seq``, and such a range cannot also end 4,096 beyond it when it
-       is at most 248 CSNs long.
+       is at most 248 CSNs long. Proved under the same property.
 
 RTL freeze
 ==========

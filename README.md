@@ -81,11 +81,13 @@ no logic was added to reach the first estimate.
 
 ### Known weaknesses
 
-- Four mutants of the lane survive its bench: 21, 24, 90 and 98. No legal
-  input sequence brings their effect to a port; each is named with its reason
-  in the plan (Verification, Lane mutants). Those reasons were shown by SAT
-  comparisons run outside the repository, and the window property that two of
-  them assume was not proved by induction.
+- Four mutants of the lane survive its bench: 21, 24, 90 and 98. Each is
+  named with its reason in the plan (Verification, Lane mutants).
+  `make mutant_proofs` (outside CI, run M1) proves 24, 90 and 98 under the
+  window property, but the property itself is not proved and mutant 21's
+  comparison is undecided, so the target fails. Mutant 21 does show at the
+  lane's port, in the update word of an open connection after a double
+  error, which the top drops.
 - Fast-corner hold margins are thin: +8.1 to +9.8 ps at each level.
 - C0's setup margins are thin: +8.2 ps (lane) and +4.5 ps (translation) at
   sign-off, +3.2 ps flat, and the top's minimum-period check of
