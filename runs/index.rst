@@ -305,6 +305,8 @@ hierarchy on R4 and R6), ``r7_a0_closure.rst`` (R7 and the A0 run), ``e1_b0_roun
 first B0 round; its WNS is at the B0 period only), ``v1_release.rst`` (the
 release run of commit c8c04cb, every configuration with the release bars),
 ``c1_c0_rounds.rst`` (the C0 rounds; WNS at the C0 period only),
+``v2_release.rst`` (the release run of commit 66bfbc5, every configuration of
+the three steppings with the release bars),
 ``m1_lane_mutants.rst`` (the proofs of the lane's surviving mutants, no
 layout).
 ``signoff.csv`` holds the figures of the whole runs, written by

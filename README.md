@@ -14,8 +14,15 @@ built by timing ECO rounds on the routed A0 databases, with no RTL change.
 
 ## Status
 
-The C0 figures below come from run C1 (`runs/c1_c0_rounds.rst`, layouts of
-commit 11042a2); A0 and B0 are as released in 1.0.
+Release 1.1 is commit 66bfbc5 (tag v1.1). `make signoff` with the release
+bars, from a clean checkout of it, gave SIGNOFF PASS at the three A0 levels,
+at `srm_lane_c0` and at `srm_xlate_c0`, passed every check of `srm_top_c0`
+but frozen, failed B0 on the frozen check alone as in release 1.0, and every
+own check of the three steppings passed (run V2, `runs/v2_release.rst`). The
+design is therefore signed off as A0 at 820 MHz, and at 925 MHz for both
+partitions; B0 and the C0 top are not signed off, for the reason below. The
+C0 figures come from run C1 (`runs/c1_c0_rounds.rst`, layouts of commit
+11042a2), whose layouts run V2 rebuilt byte for byte.
 
 A0 is closed and frozen at commit 9ae9b21. `make signoff` from a clean
 checkout of that commit rebuilt every level to GDS and gave SIGNOFF PASS at
@@ -30,16 +37,17 @@ round ("frozen.start is the final layout itself"), so each B0 level ends
 SIGNOFF OPEN with that check listed in `signoff/pending` as a fault of the
 command. Our instance diff (0 of every level's instances changed or moved)
 and the equivalence proof of each B0 netlist against the frozen A0 netlist
-stand in for it; every other check of the B0 runs passed.
+stand in for it; every other check of the B0 runs passed. Run again with
+signoff 1.6d, the frozen check stops in the same way at all three levels.
 
-Release 1.0 is commit c8c04cb. `make signoff` with the release bars, from a
+Release 1.0 was commit c8c04cb. `make signoff` with the release bars, from a
 clean checkout of it, gave SIGNOFF PASS at the three A0 levels and SIGNOFF
 FAIL at the three B0 levels on the frozen check alone (the release bars fail
 any open item), and every own check of both steppings passed (run V1,
 `runs/v1_release.rst`). The design is therefore signed off as A0 at 820 MHz,
 and B0 at 850 MHz is not signed off. `make handoff` writes the GDS, LEF,
-Liberty, netlist, SPEF, SDC and routed database of every level for both
-steppings, with a manifest; the ECO scripts are in `eco/` and the per-round
+Liberty, netlist, SPEF, SDC and routed database of every level for every
+stepping, with a manifest; the ECO scripts are in `eco/` and the per-round
 figures in `runs/e1_b0_round.rst`.
 
 C0 runs at 925 MHz (1081.1 ps) and is built by ECO rounds on the A0
@@ -49,7 +57,8 @@ third round, one load of a buffer tree moved on top of the 19 cells of its
 first round. `srm_lane_c0` and `srm_xlate_c0` give SIGNOFF PASS. The top had
 no failing path with the C0 partition views, so its round changed nothing and
 `srm_top_c0` is open on the frozen check alone, as B0 is, with every other
-check passing. C0's margins are thin: +8.2 ps (lane) and +4.5 ps
+check passing, `levels` and the partitions' minimum periods included (run
+V2). C0's margins are thin: +8.2 ps (lane) and +4.5 ps
 (translation) of setup at sign-off, and the top's minimum-period check of
 translation's view holds 3.2 ps.
 
@@ -68,7 +77,7 @@ translation's view holds 3.2 ps.
 | SLVT share of cells | at most 32% per level | 11.1%, 16.3%, 4.4%; run A0 | unchanged | 11.7%, 16.2%, 4.4%; run C1 |
 | static IR drop | 3% per rail: 1.0% per partition, 2.0% top | 0.38%, 0.46%, 1.46% (sums 1.84% and 1.92%); run A0 | 0.40%, 0.47%, 1.49% (sums 1.89% and 1.97%); run E1 | 0.43%, 0.52%, 1.57% (sums 2.00% and 2.08%; 2.00% and 2.08% with every current at 925 MHz); run C1 |
 | cells | 112,000 first estimated; 65,964 in the corrected plan | 66,182 synthesized (4 x 11,296 + 11,637 + 9,361); run A0 | the A0 netlists, unchanged by the ECO | the A0 netlists; no cell added |
-| sign-off verdict | SIGNOFF PASS | PASS at all three levels; run A0 | OPEN at all three levels (frozen check, see above); run E1 | PASS (lane, translation), OPEN (top, frozen check); run C1 |
+| sign-off verdict | SIGNOFF PASS | PASS at all three levels; runs A0 and V2 (release bars) | OPEN at all three levels (frozen check, see above); run E1; FAIL on frozen alone with the release bars, run V2 | PASS (lane, translation), OPEN (top, frozen check); run C1; with the release bars PASS (lane, translation) and FAIL on frozen alone (top), run V2 |
 | ECO change | at most 4% of instances per level, counted from A0 | | 0 of 13,530, 14,334 and 13,311 instances (0.00%), no flop added, netlists proved equal to A0; run E1 | 226 (1.67%), 19 (0.13%) and 0 instances changed, none moved, no flop added, clock wiring equal to A0, netlists proved equal to A0; run C1 |
 
 Figures through an SRAM rest on the kit's typical-only SRAM views with a 10%
