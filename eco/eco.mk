@@ -276,7 +276,7 @@ c0_last_round:
 	@echo $(C0_ROUNDS_$(LEVEL))
 
 handoff_c0_level:
-	@$(if $(filter srm_top,$(LEVEL)),,$(MAKE) --no-print-directory eco_views STEPPING=c0 ROUND=$(ROUND))
+	@$(MAKE) --no-print-directory eco_views STEPPING=c0 ROUND=$(ROUND)
 	@$(call handoff_copy,$(HANDOFF_DIR)/c0/$(LEVEL),$(ECO_DIR)/4_final,$(ECO_DIR)/views,$(ECO_VIEW_RUN)/parasitics/SS.spef,\
 	  CLOCK_PERIOD=$(C0_PERIOD) ADDITIONAL_LIBS="$(ECO_PARTITION_LIBS)")
 	@for corner in SS TT FF; do \
