@@ -99,3 +99,8 @@ Commits after 66bfbc5 add the comparisons of the lane's surviving mutants
 simulator script and tool-table rows, documents and records. They change no
 RTL, constraint, flow, ECO script or sign-off configuration; the Makefile
 gains only the line that includes ``formal/mutants.mk``.
+
+``make handoff`` in the same clone, brought to commit 36614e4 (which makes
+the hand-off write the C0 top's views from its sign-off parasitics, the step
+at which it had stopped), wrote every level of A0, B0 and C0 with its
+manifest; C0 holds 39 files.
