@@ -1,11 +1,12 @@
 #!/bin/bash
 # Usage: eqcheck_level.sh LEVEL NETLIST [RUN]
-# Proves NETLIST equal to the RTL of LEVEL in build/eqcheck/RUN (RUN defaults to LEVEL). The exit code is
+# Proves NETLIST equal to the RTL of LEVEL in build/eqcheck/RUN (RUN defaults to LEVEL). EQCHECK_DESIGN names
+# another design description of the level, such as a stepping's. The exit code is
 # eqcheck's (0 equivalent, 1 not equivalent, 2 no answer, 3 to 5 refused or not run); only 0 passes.
 set -euo pipefail
 level=$1 netlist=$2 run=${3:-$level}
 root=$(cd "$(dirname "$0")/.." && pwd)
-design=$root/designs/$level.json
+design=${EQCHECK_DESIGN:-$root/designs/$level.json}
 fail() { echo "eqcheck_level: $*" >&2; exit 5; }
 
 [[ -f $design ]] || fail "no design file $design"
