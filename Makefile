@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/checks.mk
 include murphi/model.mk
 include formal/mutants.mk
+include eco/d0.mk
 
 LEVELS := srm_lane srm_xlate srm_top
 LEVEL ?= srm_lane

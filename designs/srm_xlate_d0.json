@@ -1,0 +1,108 @@
+{
+  "top": "srm_xlate",
+  "files": [
+    "rtl/srm_sram_256x64.sv",
+    "rtl/srm_sram_256x32.sv",
+    "rtl/srm_clock_gate.sv",
+    "rtl/srm_xlate_append.sv",
+    "rtl/srm_xlate_build.sv",
+    "rtl/srm_xlate_compare.sv",
+    "rtl/srm_xlate_events.sv",
+    "rtl/srm_xlate_init.sv",
+    "rtl/srm_xlate_lookup.sv",
+    "rtl/srm_xlate_ports.sv",
+    "rtl/srm_xlate_queue.sv",
+    "rtl/srm_xlate_store.sv",
+    "rtl/srm_xlate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0811,
+      "target_ns": 1.0811
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "srm_tb",
+    "files": [
+      "rtl/srm_sram_256x128.sv",
+      "rtl/srm_lane_bank.sv",
+      "rtl/srm_lane_ecc_decode.sv",
+      "rtl/srm_lane_ecc_encode.sv",
+      "rtl/srm_lane_forward.sv",
+      "rtl/srm_lane_inject.sv",
+      "rtl/srm_lane_issue.sv",
+      "rtl/srm_lane_line_decode.sv",
+      "rtl/srm_lane_line_encode.sv",
+      "rtl/srm_lane_measure.sv",
+      "rtl/srm_lane_merge.sv",
+      "rtl/srm_lane_update.sv",
+      "rtl/srm_lane.sv",
+      "build/d0/src/rtl/srm_top_arbiter.sv",
+      "build/d0/src/rtl/srm_top_axi_slave.sv",
+      "build/d0/src/rtl/srm_top_counters.sv",
+      "build/d0/src/rtl/srm_top_credit.sv",
+      "build/d0/src/rtl/srm_top_crossbar.sv",
+      "build/d0/src/rtl/srm_top_crossing.sv",
+      "build/d0/src/rtl/srm_top_output_stage.sv",
+      "build/d0/src/rtl/srm_top_registers.sv",
+      "build/d0/src/rtl/srm_top_reset.sv",
+      "build/d0/src/rtl/srm_top_update_queue.sv",
+      "build/d0/src/rtl/srm_top_ecc_error.sv",
+      "build/d0/src/rtl/srm_top.sv",
+      "sim/fakeram_256x128.sv",
+      "sim/fakeram_256x64.sv",
+      "sim/fakeram7_256x32.sv",
+      "sim/ICGx1_ASAP7_75t_R.sv",
+      "model/srm_model_pkg.sv",
+      "build/d0/src/tb/srm_tb_pkg.sv",
+      "build/d0/src/tb/srm_axi_master.sv",
+      "build/d0/src/tb/srm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=append +seed=3",
+      "+test=blocks +seed=4",
+      "+test=merge +seed=5",
+      "+test=ecc +seed=6",
+      "+test=reset_core +seed=8",
+      "+test=reset_axi +seed=9",
+      "+test=reset_both +seed=10",
+      "+test=axi +seed=11",
+      "+test=latency +seed=12",
+      "+test=mixed +seed=7"
+    ],
+    "instance": "dut.u_xlate"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/srm_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "eco/d0.mk",
+    "sdc": [
+      "constraints/srm_xlate.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
