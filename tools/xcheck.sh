@@ -1,7 +1,8 @@
 #!/bin/bash
 # Usage: xcheck.sh [RUN [FILE.sv..]]
 # Four-state reset run of srm_top in build/fourstate/RUN (RUN defaults to top); each FILE stands in for the
-# RTL file of the same name. Exits 0 only on the testbench's pass line.
+# RTL file of the same name. XCHECK_DESIGN names another design description of the top, such as a stepping's,
+# and XCHECK_BENCH another copy of the bench. Exits 0 only on the testbench's pass line.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 run=${1:-top}
@@ -10,8 +11,10 @@ work=$root/build/fourstate/$run
 fail() { echo "xcheck: $*" >&2; exit 2; }
 
 # SOURCES
-mapfile -t sources < <(jq -r '.files[]' "$root/designs/srm_top.json")
-(( ${#sources[@]} )) || fail "designs/srm_top.json lists no files"
+design=${XCHECK_DESIGN:-$root/designs/srm_top.json}
+bench=${XCHECK_BENCH:-tb/srm_xcheck_tb.sv}
+mapfile -t sources < <(jq -r '.files[]' "$design")
+(( ${#sources[@]} )) || fail "$design lists no files"
 for replacement in "$@"; do
   [[ -f $replacement ]] || fail "no file $replacement"
   found=0
@@ -29,7 +32,7 @@ mkdir -p "$work"
 {
   printf '%s\n' "${sources[@]}"
   (cd "$root" && ls sim/*.sv)
-  echo tb/srm_xcheck_tb.sv
+  echo "$bench"
 } > "$work/files.f"
 
 # RUN
