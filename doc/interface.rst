@@ -9,6 +9,12 @@ each path. The block translates every SACK block into one or two ranges of
 connection sequence space, merges each range into the line of its connection
 and sends the transmit scheduler one update per range.
 
+Steppings A0, B0 and C0 share one function. Stepping D0 adds the
+``ECC_ERROR`` register, the ``clear_ecc_error`` bit of ``CONTROL`` and a new
+``ID`` value, so that NIC firmware can learn which connection holds a
+poisoned line and reopen it without the scheduler's help. Where this document
+gives no stepping, a statement holds for all four.
+
 Conventions
 ===========
 
@@ -560,6 +566,25 @@ it, however closely it follows. A single-bit error is then reported once as
 as described above. An open connection that comes next rewrites the line and
 reports nothing.
 
+Poisoned-line report (D0)
+-------------------------
+
+``ECC_ERROR`` records the connection of the first update with
+``ecc_uncorrectable`` that is transferred on the update port after a core
+reset or after the last clear, and sets ``valid``. While ``valid`` is set, a
+transferred update with ``ecc_uncorrectable`` for another connection sets
+``other``, and ``conn`` keeps the first connection. One for the same
+connection changes nothing. Firmware reads the register, reopens ``conn``
+(and, when ``other`` is set, finds the other poisoned lines by its own means),
+then writes ``CONTROL.clear_ecc_error``.
+
+An update with ``ecc_uncorrectable`` that ``upd_ready`` held back is
+transferred, and reported, only when the scheduler takes it. Such an update
+can therefore leave after firmware has reopened the connection and cleared
+the register, and then sets ``ECC_ERROR`` again for a line that is no longer
+poisoned. Firmware that sees the same connection again after a reopen checks
+the line's state before it acts a second time.
+
 Ordering
 ========
 
@@ -603,6 +628,13 @@ Registers and core traffic
   ``STATUS.init_done`` as they stand one ``clk`` edge later. A read therefore
   returns a write's new value exactly when the write's ``s_axi_bvalid`` rose
   at or before the read's address transfer.
+* ``ECC_ERROR`` (D0) is a core-domain register and reads like the counters.
+  An update transferred at edge E shows in it from edge E + 1 on. The clear
+  acts at the ``clk`` edge that coincides with the ``axi_clk`` edge at which
+  the write's ``s_axi_bvalid`` rises. An update that shows at that same edge
+  is kept: the register then holds its connection with ``valid`` set and
+  ``other`` clear. An update that shows before it is cleared, one after it is
+  recorded as the first.
 * A counter is incremented at a fixed number of ``clk`` edges after the
   transfer edge of its event. The delay is one edge for ``SACK_BLOCKS``,
   ``APPEND_WORDS``, ``UPDATES`` and the status counters (``DUPLICATE`` to
@@ -629,9 +661,13 @@ Registers and core traffic
 Registers
 =========
 
-Registers are 32 bits wide in the ``axi_clk`` domain. Addresses are byte
-addresses, and address bits [1:0] are ignored. Bits not listed read 0 and
-ignore writes.
+Registers are 32 bits wide in the ``axi_clk`` domain, apart from the
+counters and ``ECC_ERROR``, which the core domain keeps and the AXI port
+reads. Addresses are byte addresses, and address bits [1:0] are ignored.
+Bits not listed read 0 and ignore writes. The map is stepping D0's. A0, B0
+and C0 have neither ``ECC_ERROR`` nor ``CONTROL.clear_ecc_error``: there
+0x010 is an unlisted address, and ``CONTROL`` bit 1 reads 0 and ignores
+writes.
 
 .. list-table::
    :header-rows: 1
@@ -645,13 +681,14 @@ ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5352_4D01
-     - identification
+     - 0x5352_4D02
+     - identification; 0x5352_4D01 in A0, B0 and C0
    * - 0x004
      - ``CONTROL``
      - RW
      - 0
-     - [0] ``clear_counters``, writing 1 clears every event counter, reads 0
+     - [0] ``clear_counters``, writing 1 clears every event counter, reads 0;
+       [1] ``clear_ecc_error`` (D0), writing 1 clears ``ECC_ERROR``, reads 0
    * - 0x008
      - ``STATUS``
      - RO
@@ -664,6 +701,14 @@ ignore writes.
      - 0
      - [0] ``arm`` (cleared by hardware after the injection), [1] ``double``,
        [9:2] ``bit``, [20:10] ``conn``
+   * - 0x010
+     - ``ECC_ERROR``
+     - RO
+     - 0
+     - (D0) [10:0] ``conn``, connection of the first transferred update with
+       ``ecc_uncorrectable``; [30] ``other``, another connection has had one
+       since; [31] ``valid``, ``conn`` holds a report (see Poisoned-line
+       report). Reset by ``rst_n``, cleared by ``CONTROL.clear_ecc_error``
    * - 0x100
      - ``SACK_BLOCKS``
      - RO
@@ -808,8 +853,8 @@ clocks must run while either reset is low.
      - effect on the other domain
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - Clears rings, path words, queues and event counters, and loses the
-       updates in flight. ``sack_ready``, ``seg_ready`` and ``upd_valid``
+     - Clears rings, path words, queues, event counters and ``ECC_ERROR``
+       (D0), and loses the updates in flight. ``sack_ready``, ``seg_ready`` and ``upd_valid``
        fall at the first edge that samples ``rst_n`` low. After ``rst_n``
        rises, translation and the lanes write every ring slot, path word
        and line in 256 cycles. ``sack_ready`` and ``seg_ready`` rise at the
@@ -824,8 +869,8 @@ clocks must run while either reset is low.
        that samples ``axi_rst_n`` low. A transaction in progress is abandoned
        and may or may not have taken effect. ``CONTROL`` and ``ECC_INJECT``
        return to 0.
-     - Core traffic and the counters go on. An injection armed at that moment
-       may or may not be made.
+     - Core traffic, the counters and ``ECC_ERROR`` go on. An injection armed
+       at that moment may or may not be made.
    * - both
      - both minimums
      - as each alone
@@ -835,7 +880,8 @@ A transfer at the first edge that samples a reset low is discarded. The block
 takes no SACK block, append-port word or AXI request at that edge, although
 ready was high. On the update port, an update offered at that edge is
 transferred as usual when ``upd_ready`` is high. It reports a merge made
-before the reset, whose line the reset then clears.
+before the reset, whose line the reset then clears. It is neither counted
+nor, in D0, recorded in ``ECC_ERROR``.
 
 An injection that was stored just before a core reset is erased with its line.
 ``arm`` may then read 0 or 1, and when it reads 1 the injection is made again

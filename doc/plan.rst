@@ -822,6 +822,32 @@ one load of a buffer tree moved to an earlier buffer. The top's own logic is
 unchanged. The rounds, including two set aside, are in the run records
 (``eco/`` for the scripts).
 
+D0 ECO
+======
+
+D0 runs at C0's clocks and is made by ECO on the routed C0 layouts (lane
+round 2, translation round 3, the top's A0 layout). It carries the
+``ECC_ERROR`` change at the top (see RTL freeze) and spare gates at every
+level, and nothing else.
+
+* The change is synthesized alone with the same script, and its 127 cells
+  are placed into free sites of the routed top with every existing cell
+  locked. Its 25 registers are scan flops on a new ungated ``clk`` leaf, a
+  buffer of the leaves' size on the net that feeds the counters' event
+  registers, and join the chain of ``u_counters.event_seen[13]``. Most of the
+  top's ``clk`` leaves are gated, and a register on a gated leaf would
+  capture only with that gate's enable.
+* Only new nets and nets that gained or lost a pin are routed. Every other
+  wire is held: the router sees it as a fixed shape. The D0 build fails if
+  the clock wiring differs from C0's on any net but the one that feeds the
+  new leaf.
+* Spare gates (NAND, NOR, inverter, buffer, AOI and mux forms, with their tie
+  cells, all named ``spare_*``) take at most 2% of each level's instances,
+  inputs tied and outputs open, so that a later fix can be made in metal
+  alone. D0 has no spare flops: a flop with its clock tied is an unclocked
+  register for the timing check, and a clocked one adds sinks to trees that
+  the partitions freeze.
+
 Verification
 ============
 
@@ -926,3 +952,21 @@ placed and routed slack at the B0 period is positive at every level. A later
 RTL change needs a reason from a report, a review finding or a failing test,
 and B0 allows none. Coverage of lines and branches joined the CI checks at
 the freeze.
+
+D0 is the first change after the freeze, and its reason is a change request:
+NIC firmware must learn which connection holds a poisoned line, so that it
+can reopen that connection without the transmit scheduler's help, and until
+D0 only the scheduler sees the poison, in the update word. The frozen files
+stay as they are. The change is a patch to copies (``eco/d0``), made as an
+ECO on the routed C0 layouts (see D0 ECO), so that A0, B0 and C0 still
+rebuild from the frozen RTL byte for byte:
+
+* ``srm_top_ecc_error`` keeps ``ECC_ERROR``. It takes the counters'
+  registered ECC_UNCORRECTABLE event and registers the update's connection at
+  the same edge, since the output stage loads its next entry at the transfer
+  edge and ``upd_data`` one cycle later belongs to the next update. Nothing
+  new hangs on ``upd_ready``.
+* The clear comes from the ``CONTROL`` write itself and acts at the second
+  core edge of the write's ``axi_clk`` cycle, the edge at which
+  ``s_axi_bvalid`` rises. A capture at that edge wins over the clear.
+* ``ID`` becomes 0x5352_4D02, and 0x010 becomes a listed read-only address.

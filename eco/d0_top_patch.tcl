@@ -236,5 +236,9 @@ foreach inst $new_insts {
 close $report
 puts "D0 patch: [dict size $changed] existing nets changed, see $::env(REPORTS_DIR)/d0_patch.txt"
 
+# Fillers go back into the sites that the patch left free, so that the next stage finds the layout as the
+# flow leaves it
+filler_placement $::env(FILL_CELLS)
 global_connect
+check_placement -verbose
 save_checkpoint 1_patch
