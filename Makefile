@@ -276,8 +276,8 @@ test_xcheck:
 include tools/own_checks.mk
 
 .PHONY: own_checks own_levels own_flat_timing own_clock_latency own_floorplan own_floorplan_level own_slvt own_ir \
-  own_flat_timing_b0_period own_checks_b0 own_checks_c0 own_instance_diff own_scan_shift test_own_checks test_flat_timing test_clock_latency test_floorplan_figures \
-  test_slvt_share test_ir_drop_sum test_instance_diff test_clock_wiring test_scan_shift
+  own_flat_timing_b0_period own_checks_b0 own_checks_c0 own_instance_diff own_released_defs own_scan_shift test_own_checks test_flat_timing test_clock_latency test_floorplan_figures \
+  test_slvt_share test_ir_drop_sum test_instance_diff test_clock_wiring test_released_defs test_scan_shift
 
 OWN_DIR := $(CURDIR)/build/own
 OWN_HIERARCHY := srm_lane {u_lane0 u_lane1 u_lane2 u_lane3} srm_xlate u_xlate srm_top {}
@@ -304,20 +304,24 @@ own_checks_b0:
 	  if [ -n "$$failed" ]; then echo "B0 own checks failed:$$failed" >&2; exit 1; fi
 
 # C0: flat timing at its period, clock arrival and the IR-drop sums (also scaled to 925 MHz) on the C0 sign-off
-# runs, and each level's SLVT share, instance changes and clock wiring against A0
+# runs, each level's SLVT share, instance changes and clock wiring against A0, and release 1.1's DEFs. The
+# instance changes read pin directions from the kit's LEFs and, at the top, from the partitions' A0 views.
 C0_FINAL_DEF = build/$(1)_c0/r$(C0_ROUNDS_$(1))/4_final.def
 OWN_RUNS_C0 = srm_top=build/signoff/srm_top_c0 srm_xlate=build/signoff/srm_xlate_c0_r$(C0_ROUNDS_srm_xlate) \
   srm_lane=build/signoff/srm_lane_c0_r$(C0_ROUNDS_srm_lane)
+OWN_PARTITION_LEFS_srm_top := $(foreach level,srm_xlate srm_lane,build/$(level)/views/$(level).lef)
 own_checks_c0:
 	@failed=""; for check in own_flat_timing own_clock_latency own_ir; do \
 	  $(MAKE) --no-print-directory $$check -o own_levels OWN_PERIOD=$(C0_PERIOD) OWN_RUNS="$(OWN_RUNS_C0)" OWN_IR_MHZ=925 \
 	    OWN_DIR=$(OWN_DIR)/c0 OWN_EXPORT_DIR=$(OWN_EXPORT_DIR) || failed="$$failed $$check"; done; \
 	  scripts/slvt_share $(foreach level,$(LEVELS),$(level) $(call C0_FINAL_DEF,$(level))) || failed="$$failed own_slvt"; \
 	  $(foreach level,$(LEVELS),echo "$(level): $(call C0_FINAL_DEF,$(level))"; \
-	    scripts/instance_diff --limit $(ECO_SHARE_PCT) build/$(level)/12_final.def $(call C0_FINAL_DEF,$(level)) \
-	      | grep -v "^NOTE" || failed="$$failed own_instance_diff/$(level)"; \
+	    ADDITIONAL_LEFS="$(OWN_PARTITION_LEFS_$(level))" scripts/instance_diff --limit $(ECO_SHARE_PCT) \
+	      build/$(level)/12_final.def $(call C0_FINAL_DEF,$(level)) | grep -v "^NOTE" \
+	      || failed="$$failed own_instance_diff/$(level)"; \
 	    scripts/clock_wiring build/$(level)/12_final.def $(call C0_FINAL_DEF,$(level)) \
 	      || failed="$$failed own_clock_wiring/$(level)";) \
+	  $(MAKE) --no-print-directory own_released_defs || failed="$$failed own_released_defs"; \
 	  if [ -n "$$failed" ]; then echo "C0 own checks failed:$$failed" >&2; exit 1; fi
 
 # The A0 layouts timed flat at the B0 period as well, which shows what the B0 rounds start from
@@ -389,6 +393,11 @@ own_ir:
 	@scripts/ir_drop_sum $(if $(OWN_IR_MHZ),--scale-mhz $(OWN_IR_MHZ)) $(patsubst srm_top=%,%/report.json,$(filter srm_top=%,$(OWN_RUNS))) \
 	  $(addsuffix /report.json,$(filter-out srm_top=%,$(OWN_RUNS)))
 
+# RELEASED LAYOUTS
+# Every final DEF of A0, B0 and C0 that make signoff builds must equal release 1.1's byte for byte
+own_released_defs:
+	@scripts/released_defs
+
 # ECO INSTANCE CHANGES
 # Between the frozen A0 database and a B0 round, both DEF or both netlists of one level
 ECO_BASE ?=
@@ -424,7 +433,7 @@ own_scan_shift:
 OWN_CASES := $(CURDIR)/tests/cases
 OWN_TESTS := $(CURDIR)/build/own/tests
 test_own_checks: test_flat_timing test_clock_latency test_floorplan_figures test_slvt_share test_ir_drop_sum \
-  test_instance_diff test_clock_wiring test_scan_shift
+  test_instance_diff test_clock_wiring test_released_defs test_scan_shift
 
 # Expects the command to fail and each pattern among the log's FAIL lines
 own_expect_failure = \
@@ -480,7 +489,10 @@ test_ir_drop_sum:
 	@grep -q "^PASS  srm_top + srm_xlate: " $(OWN_TESTS)/ir_drop_sum_scaled.log \
 	  || { echo "ir_drop_sum failed the measured sum of the scaled case" >&2; exit 1; }
 
-# The B0 lane, whose layout is A0's, passes; the A0 lane with one wire of a clock net moved fails
+# The B0 lane, whose layout is A0's, passes; the A0 lane with one wire of a clock net moved fails. A new leaf
+# buffer on a clock net passes when that net is allowed to change, and its output net is listed as new. With
+# wires moved on two clock nets and one of them allowed, the other still fails, and so does an allowed net that
+# is not in the layouts.
 CLOCK_WIRING_BASE ?= build/srm_lane/12_final.def
 CLOCK_WIRING_ROUND ?= build/srm_lane_b0/4_final.def
 test_clock_wiring:
@@ -490,14 +502,55 @@ test_clock_wiring:
 	@grep "^PASS  clock wiring" $(OWN_TESTS)/clock_wiring_pass.log
 	@awk -f $(OWN_CASES)/clock_wiring/moved_clock_wire.awk $(CLOCK_WIRING_BASE) > $(OWN_TESTS)/moved_clock_wire.def
 	@$(call own_expect_failure,scripts/clock_wiring $(CLOCK_WIRING_BASE) $(OWN_TESTS)/moved_clock_wire.def,$(OWN_TESTS)/clock_wiring.log,clock_wiring,wiring:.1.of.*segments.removed clock.wiring:.1.of)
+	@awk -f $(OWN_CASES)/clock_wiring/new_clock_leaf.awk -v list=$(OWN_TESTS)/new_clock_leaf.net $(CLOCK_WIRING_BASE) \
+	  > $(OWN_TESTS)/new_clock_leaf.def
+	@scripts/clock_wiring --allow $$(cat $(OWN_TESTS)/new_clock_leaf.net) $(CLOCK_WIRING_BASE) $(OWN_TESTS)/new_clock_leaf.def \
+	  > $(OWN_TESTS)/clock_wiring_allowed.log \
+	  || { cat $(OWN_TESTS)/clock_wiring_allowed.log; echo "clock_wiring failed a change on an allowed net" >&2; exit 1; }
+	@for pattern in "^NOTE  clock net $$(cat $(OWN_TESTS)/new_clock_leaf.net) changed, allowed: connections: 0 removed, 1 added" \
+	    "^NOTE  new clock net clknet_leaf_new: " "^PASS  clock wiring: .* 1 allowed to change, 1 new"; do \
+	  grep -q "$$pattern" $(OWN_TESTS)/clock_wiring_allowed.log \
+	    || { cat $(OWN_TESTS)/clock_wiring_allowed.log; echo "clock_wiring missed: $$pattern" >&2; exit 1; }; done
+	@grep "^PASS" $(OWN_TESTS)/clock_wiring_allowed.log
+	@awk -f $(OWN_CASES)/clock_wiring/moved_clock_wire.awk -v nets=2 -v list=$(OWN_TESTS)/two_clock_wires.nets \
+	  $(CLOCK_WIRING_BASE) > $(OWN_TESTS)/two_clock_wires.def
+	@$(call own_expect_failure,scripts/clock_wiring --allow $$(head -1 $(OWN_TESTS)/two_clock_wires.nets) \
+	  $(CLOCK_WIRING_BASE) $(OWN_TESTS)/two_clock_wires.def,$(OWN_TESTS)/clock_wiring_two.log,clock_wiring,\
+	  clock.net.$$(tail -1 $(OWN_TESTS)/two_clock_wires.nets):.wiring clock.wiring:.1.of.117)
+	@grep -q "^NOTE  clock net $$(head -1 $(OWN_TESTS)/two_clock_wires.nets) changed, allowed" $(OWN_TESTS)/clock_wiring_two.log \
+	  || { echo "clock_wiring did not report the allowed net as changed" >&2; exit 1; }
+	@$(call own_expect_failure,scripts/clock_wiring --allow no_such_clock $(CLOCK_WIRING_BASE) $(CLOCK_WIRING_ROUND),\
+	  $(OWN_TESTS)/clock_wiring_missing.log,clock_wiring,allowed.clock.net.no_such_clock:.not.in)
 
-# A round that resizes one of 25 instances passes; one that resizes three and moves one fails
+# A round that resizes one of 25 instances and renames a net passes. The same round with one pin also moved to
+# a net of another driver fails, and so does one that resizes three and moves one.
 test_instance_diff:
 	@mkdir -p $(OWN_TESTS)
 	@scripts/instance_diff $(OWN_CASES)/instance_diff/base.def $(OWN_CASES)/instance_diff/one_resized.def > $(OWN_TESTS)/instance_diff_pass.log \
 	  || { cat $(OWN_TESTS)/instance_diff_pass.log; echo "instance_diff failed a round within the limit" >&2; exit 1; }
-	@grep "^PASS  instance" $(OWN_TESTS)/instance_diff_pass.log
+	@grep "^PASS  instance.*, 0 rewired" $(OWN_TESTS)/instance_diff_pass.log \
+	  || { cat $(OWN_TESTS)/instance_diff_pass.log; echo "instance_diff did not report 0 rewired for a renamed net" >&2; exit 1; }
+	@$(call own_expect_failure,scripts/instance_diff $(OWN_CASES)/instance_diff/base.def $(OWN_CASES)/instance_diff/one_rewired.def,$(OWN_TESTS)/instance_diff_rewired.log,instance_diff,instance.changes:.2.of.25.*.1.resized.*.1.rewired)
+	@grep -q "^NOTE  rewired: _1013_$$" $(OWN_TESTS)/instance_diff_rewired.log \
+	  || { echo "instance_diff did not name _1013_ as rewired" >&2; exit 1; }
 	@$(call own_expect_failure,scripts/instance_diff $(OWN_CASES)/instance_diff/base.def $(OWN_CASES)/instance_diff/four_changed.def,$(OWN_TESTS)/instance_diff.log,instance_diff,instance.changes)
+
+# A build folder whose A0 lane has one cell placed elsewhere and whose C0 top is missing, and a digest file
+# without the B0 lane's line. The folder holds links to the built DEFs, so it needs every stepping built.
+RELEASED_TESTS := $(OWN_TESTS)/released_defs
+RELEASED_CHANGED := srm_lane/12_final.def
+RELEASED_MISSING := srm_top_c0/r1/4_final.def
+test_released_defs:
+	@rm -rf $(RELEASED_TESTS); mkdir -p $(RELEASED_TESTS)
+	@grep -v "^#" signoff/released_defs.sha256 | awk 'NF == 2 { print $$2 }' | while read -r name; do \
+	  mkdir -p $(RELEASED_TESTS)/build/$$(dirname $$name); ln -s $(CURDIR)/build/$$name $(RELEASED_TESTS)/build/$$name; done
+	@rm $(RELEASED_TESTS)/build/$(RELEASED_CHANGED) $(RELEASED_TESTS)/build/$(RELEASED_MISSING)
+	@sed '0,/ PLACED ( /s// PLACED ( 1/' build/$(RELEASED_CHANGED) > $(RELEASED_TESTS)/build/$(RELEASED_CHANGED)
+	@! cmp -s build/$(RELEASED_CHANGED) $(RELEASED_TESTS)/build/$(RELEASED_CHANGED) \
+	  || { echo "the changed copy of $(RELEASED_CHANGED) equals the built one" >&2; exit 1; }
+	@$(call own_expect_failure,scripts/released_defs --build $(RELEASED_TESTS)/build,$(RELEASED_TESTS)/changed.log,released_defs,$(subst /,.,$(RELEASED_CHANGED)).differs $(subst /,.,$(RELEASED_MISSING)).unreadable 2.failed)
+	@grep -v " srm_lane_b0/4_final.def$$" signoff/released_defs.sha256 > $(RELEASED_TESTS)/short.sha256
+	@$(call own_expect_failure,scripts/released_defs --digests $(RELEASED_TESTS)/short.sha256,$(RELEASED_TESTS)/short.log,released_defs,srm_lane_b0/4_final.def.has.no.digest)
 
 # One flop's scan enable tied low breaks its chain in shift, though the chain still walks
 test_scan_shift:

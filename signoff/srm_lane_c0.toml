@@ -3,8 +3,8 @@ design = "designs/srm_lane_c0.json"
 
 [vars]
 period = "1081.1"
-# The C0 round whose layout is judged; make passes each round's number, the last is the default
-round = "1"
+# The C0 round whose layout is judged. The default is the last round, and make passes each round's number.
+round = "2"
 
 # The ECO rounds change no logic, so the synthesized netlist is the A0 one
 [files]
