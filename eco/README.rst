@@ -110,6 +110,121 @@ Two hazards of the round were met at full size and are handled in the scripts:
 Every round's wiring of clock nets is compared with A0's (``scripts/clock_wiring``), since hold at FF is only
 8 to 10 ps. The rounds run and their results are in the run record of C0 (runs, C1).
 
+D0 spare gates
+--------------
+
+D0 gives every level spare gates, so that a fix after tapeout can be made in metal alone. They are added by ECO
+on C0's last layouts (lane round 2, translation round 3, the top after its functional patch) at C0's clocks.
+The partitions change in nothing else.
+
+A group is seven cells in one row, all RVT and in sizes that ``DONT_USE_CELLS`` leaves free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - instance
+     - master
+   * - NAND
+     - ``spare_gNN_nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+   * - NOR
+     - ``spare_gNN_nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+   * - AOI
+     - ``spare_gNN_aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+   * - tie
+     - ``spare_gNN_tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+   * - mux
+     - ``spare_gNN_ao22``
+     - ``AO22x1_ASAP7_75t_R``
+   * - inverter
+     - ``spare_gNN_inv``
+     - ``INVx1_ASAP7_75t_R``
+   * - buffer
+     - ``spare_gNN_buf``
+     - ``BUFx2_ASAP7_75t_R``
+
+ASAP7 has no 2:1 mux cell. An AO22 with the group's inverter on the select serves as one. The tie cell stands in
+the middle of the group and holds every input of the group low through the net ``spare_gNN_low``, and the
+outputs stay open. A group is 40 sites (2.16 um) wide. The spares and their tie nets are dont_touch, so no later
+step sizes or removes them.
+
+D0 has no spare flops. A flop with its clock tied is an unclocked register in the timing check, and a clocked
+one adds sinks to a clock tree that the partitions freeze.
+
+We aim the groups at 1.5% of the level's instances, fillers and taps aside, and the stage stops above 2%. The
+lane takes 28 groups (196 cells, 1.45% of 13,530) and translation 30 (210 cells, 1.47% of 14,334).
+
+Sites
+~~~~~
+
+Every free site of the start layout holds a filler, so a run of abutting fillers at least a group wide is a
+candidate. A window is left out if any signal wire or via of the pin layer (M1) or the cut above it (V1) lies
+over it, since a spare pin could touch it. On M2 we count the tracks inside the row (six on ASAP7) that no
+shape comes within a spacing of over the window, and keep windows with three or more. One group goes into each
+cell of a grid over the rows, at the window with the most free tracks nearest the cell's centre. Grid cells
+over macros hold no window, so the grid is refined until enough cells hold one and then thinned evenly. Every
+group that the lane and translation took has all six tracks free but one translation group, which has three.
+``reports/spares.txt`` lists the groups.
+
+Routing without moving a wire
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router reroutes nets that it was not asked to route, clock nets too (the lane's first C0 round moved 9 of
+its 117 clock nets), and neither dont_touch nor fixed wiring holds them. The D0 stages therefore hold every
+existing wire as a special net and route only nets that have no wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - what it does
+   * - ``1_spares``
+     - ``eco/spares.tcl``
+     - removes the fillers under each group, places and ties the spares and writes the patched database and
+       DEF, with the supply connection rules and dont_touch marks that the DEF does not carry
+   * - ``2_held_route``
+     - ``eco/route_held.tcl``
+     - a scratch session from the LEFs and the patched DEF: every net that has wires becomes special, with its
+       segments and vias as special wires of the same extents, and the nets without wires are routed with
+       the flow's layers, adjustments and iterations. Only its DEF is kept.
+   * - splice
+     - ``eco/splice_nets``
+     - copies the routed nets' statements from the scratch DEF into the patched DEF. It fails if any other
+       statement would change, if a routed net has other pins than in the patched DEF or if the router
+       defined a via of its own.
+   * - ``2_route``
+     - ``eco/read_routed.tcl``
+     - reads the spliced DEF as the design, restores the supply rules and dont_touch marks, and checks that
+       every net has wires and no antenna rule is broken
+   * - ``3_fill``, ``4_final``
+     - ``eco/fill.tcl``, ``eco/final.tcl``
+     - fill and final layout, as in the timing ECO rounds
+
+The scratch session routes whatever net lacks wires, so the same stages serve the top, where the functional
+patch destroys the wires of the nets whose pins it changes. ``D0_PATCHED_LEVEL`` names the patched database
+that the spares go onto, and ``D0_PATCHED_NETS_LEVEL`` a file of the nets that the patch changed.
+
+Checks
+~~~~~~
+
+- ``scripts/net_wiring`` compares every net of C0's DEF that has wires with the D0 DEF. It fails on any net
+  whose wiring changed unless the patch changed it, and on a new net left without wires. Changed and new nets
+  are listed in ``reports/net_wiring_nets.txt``.
+- ``scripts/clock_wiring`` compares the clock nets' wiring with C0's, and the build fails on any difference.
+- ``scripts/instance_diff`` counts the instances changed against C0's DEF, within 2% at the partitions.
+- The D0 netlist is proved equal to the frozen A0 netlist, as in the timing ECO rounds.
+- The sign-off runs ``signoff/LEVEL_d0.toml``, whose frozen table starts from C0's last layout and keeps ports,
+  pins, pin order, outline, placement, logic and clock tree. The spares drive nothing, so no kept item counts
+  them as a change, and the table has no except entry for them. The views are written from that run's
+  parasitics, as C0's.
+- ``make test_d0_checks`` runs the wiring check on C0's first lane round against A0, the splice on a scratch
+  route with a changed pin and the spares stage at a 3% share, each of which must fail.
+
 Make targets
 ------------
 
@@ -128,6 +243,12 @@ Make targets
      - every level's round, then the sign-off of ``srm_lane_b0``, ``srm_xlate_b0`` and ``srm_top_b0``
    * - ``make handoff``
      - GDS, LEF, Liberty, netlist, SPEF and SDC of every level and stepping in ``build/handoff/STEPPING``
+   * - ``make d0_partition-LEVEL``
+     - the D0 layout of ``srm_lane`` or ``srm_xlate`` with its checks, GDS, sign-off, views and timing before
+       and after; ``d0_spares``, ``d0_route``, ``d0_final``, ``d0_wiring`` and the other ``d0_*`` stages run
+       alone, at the top too
+   * - ``make test_d0_checks``
+     - the D0 checks on failing inputs: moved wires, a routed net with other pins and spares over their share
    * - ``make test_eco_checks``
      - the round's own checks on failing inputs: stale sign-off parasitics, a layout over the instance share and
        a netlist with one gate changed

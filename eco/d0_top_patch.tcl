@@ -28,9 +28,12 @@ proc location {inst} {
 
 # PORTS OF THE PATCH
 # An input takes the net on an existing pin. An output drives an existing register's D pin, whose present net
-# the matching d_old input takes.
+# the matching d_old input takes. The core reset comes from the buffer of u_reset.core_reset_n that serves the
+# north strip's resets east of it, of the same polarity as the register's QN: the register's own net feeds the
+# clock gates' enables of the counters, which hold the least setup slack of the top, and extra load there cost
+# them 43 ps.
 set inputs [dict create \
-  core_reset {{u_reset.core_reset_n$_DFF_P_} QN} \
+  core_reset {rebuffer214 Y} \
   poisoned_n {{u_counters.event_seen[13]$_SDFF_PP0_} QN} \
   read_full_n {{u_axi.read_full$_SDFF_PP0_} QN} \
   address_full_n {{u_axi.address_full$_SDFF_PP0_} QN} \
@@ -175,24 +178,154 @@ for {set pass 0} {$pass < 30} {incr pass} {
   }
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-foreach inst $new_insts {
-  if {$inst eq $clock_buffer} continue
-  lassign [dict get $place $inst] x y
-  set master [$inst getMaster]
-  $inst setLocation [expr {int($x - [$master getWidth] / 2) / $site_width * $site_width}] \
-    [expr {int($y - [$master getHeight] / 2)}]
-  $inst setPlacementStatus PLACED
-}
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+
+# LEGAL SITES WITH FREE PIN ACCESS
+# Every wire outside the patch stays where it is. A new cell therefore takes only a free site where no existing
+# wire covers its pin layer or the cut above it and at least four tracks of the lowest routing layer are free
+# over it, and a cell with shapes of its own on that layer (the scan flops) one that no wire crosses.
+set tech [$db getTech]
+set route_layer [$tech findLayer $::env(MIN_ROUTING_LAYER)]
+set cut_layer [$route_layer getLowerLayer]
+set pin_layer [$cut_layer getLowerLayer]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {[$route_layer getSpacing] + [$route_layer getWidth]}]
+set pin_shapes [dict create]
+set route_shapes [dict create]
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $changed [$net getName]]} continue
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    set box [$shape getBox]
+    set item [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set layers [list [$via getBottomLayer] [$via getTopLayer]]
+    } else {
+      set layers [list [$shape getTechLayer]]
+    }
+    for {set band [expr {[$box yMin] / $row_height}]} {$band <= [$box yMax] / $row_height} {incr band} {
+      if {[lsearch -exact $layers $pin_layer] >= 0 || [lsearch -exact $layers $cut_layer] >= 0} {
+        dict lappend pin_shapes $band $item
+      }
+      if {[lsearch -exact $layers $route_layer] >= 0} { dict lappend route_shapes $band $item }
+    }
   }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+set tracks {}
+foreach grid [$block getTrackGrids] {
+  if {[$grid getTechLayer] eq $route_layer} { set tracks [lsort -integer -unique [$grid getGridY]] }
+}
+set route_masters [dict create]
+foreach inst $new_insts {
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] eq $route_layer} { dict set route_masters [$master getName] 1 }
+      }
+    }
+  }
+  foreach obstruction [$master getObstructions] {
+    if {[$obstruction getTechLayer] eq $route_layer} { dict set route_masters [$master getName] 1 }
+  }
+}
+proc touches {shapes band x0 y0 x1 y1} {
+  foreach b [list $band [expr {$band - 1}] [expr {$band + 1}]] {
+    if {![dict exists $shapes $b]} continue
+    foreach item [dict get $shapes $b] {
+      lassign $item sx0 sy0 sx1 sy1
+      if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} { return 1 }
+    }
+  }
+  return 0
+}
+proc shut_in {master x y} {
+  global pin_shapes route_shapes route_masters row_height reach tracks
+  set x0 [expr {$x - $reach}]; set x1 [expr {$x + [$master getWidth] + $reach}]
+  set y0 $y; set y1 [expr {$y + [$master getHeight]}]
+  set band [expr {$y0 / $row_height}]
+  if {[touches $pin_shapes $band $x0 $y0 $x1 $y1]} { return 1 }
+  if {[dict exists $route_masters [$master getName]] && \
+      [touches $route_shapes $band $x0 [expr {$y0 - $reach}] $x1 [expr {$y1 + $reach}]]} { return 1 }
+  set free 0
+  foreach track $tracks {
+    if {$track <= $y0 || $track >= $y1} continue
+    if {![touches $route_shapes $band $x0 [expr {$track - $reach}] $x1 [expr {$track + $reach}]]} { incr free }
+  }
+  return [expr {$free < 4}]
+}
+
+# Free runs of each row, from its fillers
+set free [dict create]
+set orients [dict create]
+foreach row [$block getRows] { dict set orients [lindex [$row getOrigin] 1] [$row getOrient] }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+  set box [$inst getBBox]
+  dict lappend free [$box yMin] [list [$box xMin] [$box xMax]]
+}
+dict for {y items} $free {
+  set runs {}
+  foreach item [lsort -integer -index 0 $items] {
+    if {[llength $runs] && [lindex $runs end 1] == [lindex $item 0]} {
+      lset runs end 1 [lindex $item 1]
+    } else {
+      lappend runs $item
+    }
+  }
+  dict set free $y $runs
+}
+remove_fillers
+
+# Each cell takes the nearest such site to its start, the clock buffer first, then in the order of the patch
+dict set place $clock_buffer [location $leaf]
+set search [expr {40 * $row_height}]
+set shut 0
+foreach inst [concat [list $clock_buffer] [lrange $new_insts 0 end-1]] {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  lassign [dict get $place $inst] tx ty
+  set lx [expr {$tx - $width / 2}]
+  set ly [expr {$ty - [$master getHeight] / 2}]
+  set best ""
+  set rows [lsort -integer -index 1 [lmap y [dict keys $free] { expr {abs($y - $ly) <= $search ? [list $y [expr {abs($y - $ly)}]] : [continue]} }]]
+  foreach item $rows {
+    lassign $item y dy
+    if {$best ne "" && $dy >= $bestd} break
+    foreach run [dict get $free $y] {
+      lassign $run a b
+      if {$b - $a < $width} continue
+      set x [expr {min(max($lx, $a), $b - $width)}]
+      set x [expr {$a + ($x - $a) / $site_width * $site_width}]
+      for {set step 0} {1} {incr step} {
+        set tried 0
+        foreach cx [list [expr {$x - $step * $site_width}] [expr {$x + $step * $site_width}]] {
+          if {$cx < $a || $cx + $width > $b} continue
+          incr tried
+          set d [expr {abs($cx - $lx) + $dy}]
+          if {$best ne "" && $d >= $bestd} continue
+          if {![shut_in $master $cx $y]} { set best [list $cx $y $run]; set bestd $d }
+        }
+        if {!$tried || ($best ne "" && $step * $site_width + $dy >= $bestd)} break
+      }
+    }
+  }
+  if {$best eq ""} { incr shut; puts "D0 patch: no site with free pin access for [$inst getName]"; continue }
+  lassign $best x y run
+  $inst setOrient [dict get $orients $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lassign $run a b
+  set runs [lsearch -all -inline -not -exact [dict get $free $y] $run]
+  if {$x > $a} { lappend runs [list $a $x] }
+  if {$x + $width < $b} { lappend runs [list [expr {$x + $width}] $b] }
+  dict set free $y $runs
+}
+if {$shut} { error "$shut new cells found no free site with free pin access" }
 check_placement -verbose
 set moved 0
 foreach inst $new_insts {
@@ -224,7 +357,9 @@ puts $report "scan: [llength $flops] registers between u_counters.event_seen\[13
 
 # WIRES OF CHANGED NETS
 # A net that gained or lost a pin is routed again in full
+set names [open $::env(REPORTS_DIR)/d0_patch_nets.txt w]
 foreach name [lsort [dict keys $changed]] {
+  puts $names $name
   set net [dict get $changed $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -234,6 +369,7 @@ foreach inst $new_insts {
   puts $report "new cell [$inst getName] [[$inst getMaster] getName] [location $inst]"
 }
 close $report
+close $names
 puts "D0 patch: [dict size $changed] existing nets changed, see $::env(REPORTS_DIR)/d0_patch.txt"
 
 # Fillers go back into the sites that the patch left free, so that the next stage finds the layout as the
