@@ -581,6 +581,8 @@ handoff:
 	@for level in $(B0_LEVELS); do \
 	  $(RUN_LEVEL) LEVEL=$$level handoff_c0_level STEPPING=c0 ROUND=$$($(MAKE) -s --no-print-directory c0_last_round-$$level); done
 	@scripts/handoff_manifest $(HANDOFF_DIR)/c0 C0 $(HANDOFF_COMMIT)
+	@for level in $(LEVELS); do $(RUN_LEVEL) LEVEL=$$level handoff_d0_level; done
+	@scripts/handoff_manifest $(HANDOFF_DIR)/d0 D0 $(HANDOFF_COMMIT)
 
 # One level's files: folder, routed database without its suffix, views folder, SPEF, and settings for the SDC
 # session
@@ -644,6 +646,14 @@ signoff:
 	  $(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
 	  $(MAKE) --no-print-directory own_checks_b0 || failed="$$failed own_checks_b0"; \
 	  $(MAKE) --no-print-directory own_checks_c0 || failed="$$failed own_checks_c0"; \
+	  $(RUN_LEVEL) LEVEL=srm_lane d0_partition NUM_CORES=6 > build/signoff/d0_srm_lane.log 2>&1 & lane=$$!; \
+	  $(RUN_LEVEL) LEVEL=srm_xlate d0_partition NUM_CORES=6 > build/signoff/d0_srm_xlate.log 2>&1 & xlate=$$!; \
+	  wait $$lane || failed="$$failed srm_lane_d0"; \
+	  wait $$xlate || failed="$$failed srm_xlate_d0"; \
+	  cat build/signoff/d0_srm_lane.log build/signoff/d0_srm_xlate.log | grep "^SIGNOFF" || true; \
+	  $(RUN_LEVEL) LEVEL=srm_top d0_top > build/signoff/d0_srm_top.log 2>&1 || failed="$$failed srm_top_d0"; \
+	  grep "^SIGNOFF" build/signoff/d0_srm_top.log || true; \
+	  $(MAKE) --no-print-directory own_checks_d0 || failed="$$failed own_checks_d0"; \
 	  if [ -n "$$failed" ]; then echo "signoff failed:$$failed" >&2; exit 1; fi
 
 # ---------------------------------------------------------------------------------------------------------
@@ -653,7 +663,7 @@ signoff:
 # and the own checks' failing inputs.
 # ---------------------------------------------------------------------------------------------------------
 
-.PHONY: check check_function check_early
+.PHONY: check check_function check_function_d0 check_early
 
 SIGNOFF_CORES ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -671,12 +681,16 @@ check_early:
 	signoff run signoff/srm_top.toml --early build/srm_top/synth.v -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_early_srm_top
 
-check: check_function
+# D0: the patched copies' design and bench groups at the top
+check_function_d0: d0_sources
+	signoff run signoff/srm_top_d0.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_function_d0
+
+check: check_function check_function_d0
 	@$(RUN_LEVEL) LEVEL=srm_lane ci
 	@$(RUN_LEVEL) LEVEL=srm_lane -o global_place equivalence
 	@$(MAKE) --no-print-directory xcheck
 	@$(MAKE) --no-print-directory check_early
-	@$(MAKE) --no-print-directory test_check_floorplan test_equivalence test_xcheck
+	@$(MAKE) --no-print-directory test_check_floorplan test_equivalence test_xcheck test_patch_netlist
 
 .PHONY: clean
 clean:

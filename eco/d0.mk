@@ -66,13 +66,14 @@ d0_top_patch: d0_patch_synth
 	  $(D0_PATCH_DIR)/patch.tcl
 	@grep -h "^D0 patch" $(D0_TOP_DIR)/logs/1_patch.log
 
-# The patched netlist against the patched RTL, ahead of routing
+# The patched netlist against the patched RTL: D0_CHECKPOINT=1_patch ahead of routing, 4_final after it
 .PHONY: d0_patch_equivalence
+D0_CHECKPOINT ?= 1_patch
 d0_patch_equivalence:
-	@CHECKPOINT_IN=$(D0_TOP_DIR)/1_patch.odb NETLIST_OUT=$(D0_TOP_DIR)/1_patch.v \
-	  $(PNR) scripts/write_netlist.tcl > $(D0_TOP_DIR)/logs/1_patch_netlist.log 2>&1
+	@CHECKPOINT_IN=$(D0_TOP_DIR)/$(D0_CHECKPOINT).odb NETLIST_OUT=$(D0_TOP_DIR)/$(D0_CHECKPOINT)_logic.v \
+	  $(PNR) scripts/write_netlist.tcl > $(D0_TOP_DIR)/logs/$(D0_CHECKPOINT)_netlist.log 2>&1
 	@EQCHECK_DESIGN=$(CURDIR)/designs/srm_top_d0.json EQCHECK_THREADS=4 \
-	  $(EQUIVALENCE) srm_top $(D0_TOP_DIR)/1_patch.v srm_top_d0_patch
+	  $(EQUIVALENCE) srm_top $(D0_TOP_DIR)/$(D0_CHECKPOINT)_logic.v srm_top_d0_$(D0_CHECKPOINT)
 
 # ---------------------------------------------------------------------------------------------------------
 # D0 LAYOUTS
@@ -175,7 +176,7 @@ d0_gds: d0_final
 # wiring equals C0's.
 D0_SHARE_PCT = $(or $(D0_SHARE_PCT_$(LEVEL)),2)
 d0_instance_diff: d0_final
-	@scripts/instance_diff --limit $(D0_SHARE_PCT) $(D0_START).def $(D0_DIR)/4_final.def > $(D0_DIR)/reports/instance_diff.txt \
+	@scripts/instance_diff --limit $(D0_SHARE_PCT) $(if $(D0_FLOPS_$(LEVEL)),--flops $(D0_FLOPS_$(LEVEL))) $(D0_START).def $(D0_DIR)/4_final.def > $(D0_DIR)/reports/instance_diff.txt \
 	  || { cat $(D0_DIR)/reports/instance_diff.txt; echo "$(LEVEL): D0 is over its share of instances" >&2; exit 1; }
 	@cat $(D0_DIR)/reports/instance_diff.txt
 
@@ -276,3 +277,94 @@ test_d0_checks:
 	  echo "the spares went over their share" >&2; exit 1; fi
 	@grep -q "over 2%" $(D0_TESTS)/share.log || { echo "the share case failed for another reason, see $(D0_TESTS)/share.log" >&2; exit 1; }
 	@echo "share: stopped ($$(grep -m1 -o 'the spares are .*' $(D0_TESTS)/share.log))"
+
+# ---------------------------------------------------------------------------------------------------------
+# THE TOP'S D0 LAYOUT
+# The change request's patch, then the spares on it, routed with every other wire held. The clock net that feeds
+# the new leaf is the one whose wiring may differ from C0's. The top's share of changed instances holds the
+# spares (2% at most) and the patch's cells and rewired registers. Its netlist is proved against the patched
+# RTL, then signed off on the D0 partitions' runs and views.
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: d0_top
+D0_PATCHED_srm_top = $(D0_TOP_DIR)/1_patch
+D0_PATCHED_NETS_srm_top = $(D0_TOP_DIR)/reports/d0_patch_nets.txt
+D0_PATCHED_CLOCKS_srm_top = $(shell cat $(D0_TOP_DIR)/reports/d0_patch_clocks.txt 2>/dev/null)
+D0_SHARE_PCT_srm_top := 3
+D0_FLOPS_srm_top = $(shell grep -c DFFHQN $(D0_PATCH_DIR)/synth.v 2>/dev/null)
+d0_top:
+	@test "$(LEVEL)" = srm_top || { echo "d0_top is the top's: make d0_top-srm_top" >&2; exit 1; }
+	@$(MAKE) --no-print-directory d0_top_patch
+	@$(MAKE) --no-print-directory d0_gds d0_instance_diff d0_wiring
+	@$(MAKE) --no-print-directory d0_patch_equivalence D0_CHECKPOINT=4_final
+	@$(MAKE) --no-print-directory d0_signoff SIGNOFF_PARTITION_CORES=$(SIGNOFF_CORES)
+	@$(MAKE) --no-print-directory d0_timing
+
+# ---------------------------------------------------------------------------------------------------------
+# D0 OWN CHECKS
+# Flat timing at the D0 period in both modes at SS and FF with the port registers' arrival, clock arrival and
+# the IR-drop sums (also scaled to 925 MHz) on the D0 sign-off runs; each level's SLVT share; instance changes,
+# kept wires and clock wiring against C0; scan shift through every chain of the D0 netlists; the four-state run
+# of the patched top.
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: own_checks_d0 own_scan_shift_d0 xcheck_d0
+OWN_RUNS_D0 = srm_top=build/signoff/srm_top_d0 srm_xlate=build/signoff/srm_xlate_d0 srm_lane=build/signoff/srm_lane_d0
+own_checks_d0:
+	@failed=""; for check in own_flat_timing own_clock_latency own_ir; do \
+	  $(MAKE) --no-print-directory $$check -o own_levels OWN_PERIOD=$(D0_PERIOD) OWN_RUNS="$(OWN_RUNS_D0)" OWN_IR_MHZ=925 \
+	    OWN_DIR=$(OWN_DIR)/d0 OWN_EXPORT_DIR=$(OWN_EXPORT_DIR) || failed="$$failed $$check"; done; \
+	  scripts/slvt_share $(foreach level,$(LEVELS),$(level) build/$(level)_d0/4_final.def) || failed="$$failed own_slvt"; \
+	  for level in $(LEVELS); do \
+	    $(RUN_LEVEL) LEVEL=$$level -o d0_final d0_instance_diff d0_wiring || failed="$$failed d0_changes/$$level"; done; \
+	  $(MAKE) --no-print-directory own_scan_shift_d0 || failed="$$failed own_scan_shift_d0"; \
+	  $(MAKE) --no-print-directory xcheck_d0 || failed="$$failed xcheck_d0"; \
+	  if [ -n "$$failed" ]; then echo "D0 own checks failed:$$failed" >&2; exit 1; fi
+
+own_scan_shift_d0:
+	@mkdir -p $(OWN_DIR)/d0/scan_shift
+	@for level in $(LEVELS); do \
+	  CHECKPOINT_IN=$(CURDIR)/build/$${level}_d0/4_final.odb NETLIST_OUT=$(OWN_DIR)/d0/scan_shift/$$level.v \
+	    $(PNR) scripts/write_netlist.tcl > $(OWN_DIR)/d0/scan_shift/$$level.log 2>&1 \
+	    || { tail -5 $(OWN_DIR)/d0/scan_shift/$$level.log; exit 1; }; \
+	  echo "$$level: netlist of build/$${level}_d0/4_final.odb"; done
+	@$(SCAN_SHIFT) srm_top_d0 srm_top $(addprefix $(OWN_DIR)/d0/scan_shift/,srm_top.v srm_xlate.v srm_lane.v)
+
+xcheck_d0: d0_sources
+	@XCHECK_DESIGN=$(CURDIR)/designs/srm_top_d0.json XCHECK_BENCH=$(D0_SRC)/tb/srm_xcheck_tb.sv $(XCHECK) d0_top
+
+# PICTURES OF THE TOP
+# The patch's cells in the first highlight colour, the spares in the second; the zoom covers the patch
+.PHONY: d0_pictures
+D0_PICTURE_AREA ?= 140 176 260 200
+d0_pictures:
+	@mkdir -p $(D0_TOP_DIR)/pictures
+	@PICTURE_DEF=$(D0_TOP_DIR)/4_final.def PICTURE_FILE=$(D0_TOP_DIR)/pictures/d0_top.png \
+	  PICTURE_ZOOM=$(D0_TOP_DIR)/pictures/d0_top_patch.png PICTURE_AREA="$(D0_PICTURE_AREA)" \
+	  ADDITIONAL_LEFS="$(D0_LEFS)" $(PICTURE_GUI) $(CURDIR)/eco/d0_picture.tcl > $(D0_TOP_DIR)/logs/d0_picture.log 2>&1 \
+	  || { tail -5 $(D0_TOP_DIR)/logs/d0_picture.log; exit 1; }
+	@ls $(D0_TOP_DIR)/pictures/d0_top*.png
+
+# HAND-OFF
+# A level's D0 files, with views and SPEF from its D0 sign-off run's parasitics, as C0's
+.PHONY: handoff_d0_level
+handoff_d0_level:
+	@$(MAKE) --no-print-directory d0_views
+	@$(call handoff_copy,$(HANDOFF_DIR)/d0/$(LEVEL),$(D0_DIR)/4_final,$(D0_DIR)/views,$(D0_SIGNOFF_RUN)/parasitics/SS.spef,\
+	  CLOCK_PERIOD=$(D0_PERIOD) ADDITIONAL_LIBS="$(D0_PARTITION_LIBS)")
+	@for corner in SS TT FF; do \
+	  cp $(D0_SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF_DIR)/d0/$(LEVEL)/$(LEVEL)_$$corner.spef; done
+
+# The patch conversion must take the synthesized patch and stop on a patch with a plain assignment
+.PHONY: test_patch_netlist
+test_patch_netlist:
+	@mkdir -p $(D0_TOP_DIR)/tests
+	@sed '/assign/d; s/, z);/);/; /output z;/d' tests/cases/patch_netlist/assign.v > $(D0_TOP_DIR)/tests/cells.v
+	@scripts/patch_netlist $(D0_TOP_DIR)/tests/cells.v --module srm_top_patch > $(D0_TOP_DIR)/tests/cells.tcl
+	@grep -q "^# Written by scripts/patch_netlist .*: 2 cells, 3 port bits" $(D0_TOP_DIR)/tests/cells.tcl \
+	  || { cat $(D0_TOP_DIR)/tests/cells.tcl; echo "patch_netlist misread a patch of two cells" >&2; exit 1; }
+	@if scripts/patch_netlist tests/cases/patch_netlist/assign.v --module srm_top_patch > $(D0_TOP_DIR)/tests/assign.log 2>&1; then \
+	  echo "patch_netlist took a patch with an assignment" >&2; exit 1; fi
+	@grep -q "holds a statement that the ECO cannot place: assign z = a" $(D0_TOP_DIR)/tests/assign.log \
+	  || { cat $(D0_TOP_DIR)/tests/assign.log; echo "the assignment case failed for another reason" >&2; exit 1; }
+	@echo "assignment: stopped ($$(cat $(D0_TOP_DIR)/tests/assign.log))"

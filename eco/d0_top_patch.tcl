@@ -370,6 +370,9 @@ foreach inst $new_insts {
 }
 close $report
 close $names
+set clocks [open $::env(REPORTS_DIR)/d0_patch_clocks.txt w]
+puts $clocks [$parent getName]
+close $clocks
 puts "D0 patch: [dict size $changed] existing nets changed, see $::env(REPORTS_DIR)/d0_patch.txt"
 
 # Fillers go back into the sites that the patch left free, so that the next stage finds the layout as the
