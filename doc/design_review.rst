@@ -11,8 +11,10 @@ architecture, so the change itself was reviewed against the same cases (row
 CH1). Rows MC1, SY1 and TS1 are faults that the Murphi models, the first
 synthesis and the top's global route found in the plan. Rows FT1 and CL1 are
 faults that our own checks across the hierarchy found in A0, RV1 to RV6
-come from a reading of the repository after the first sign-off, and RV7 and
-RV8 from a reading of release 1.0.
+come from a reading of the repository after the first sign-off, RV7 and
+RV8 from a reading of release 1.0, and RV9 to RV11 from a reading of release
+1.1. D1 to D4 come from a reading of the plan for stepping D0 (the
+``ECC_ERROR`` change and spare gates) before its first script.
 
 Short names in the last column (workload, append and so on) are runs of the
 top testbench ``srm_tb``. The other entries are runs of the flow, of sign-off,
@@ -297,3 +299,60 @@ of the four-state simulation or of the Murphi models (``make model``).
        not stack errors; a poisoned line's open-connection word differs at
        the lane's port only, which the top drops.
      - ``make mutant_proofs``, run M1 (plan, Lane mutants)
+   * - RV9
+     - The ECO instance count took in added, removed, resized and moved
+       instances but not a rewired one: translation's C0 round 3 moved one
+       pin to another buffer's net and the count stayed at 19.
+     - minor
+     - ``scripts/instance_diff`` compares each pin's driver from the DEF's
+       nets and counts rewired instances in the share; C0 translation is 20
+       of 14,334 (0.14%).
+     - ``make test_instance_diff`` (a pin moved to another driver's net);
+       runs C1, D1
+   * - RV10
+     - The C0 configurations of the lane and translation defaulted to round
+       1, which was set aside, under a comment calling it the last round.
+     - minor
+     - Both default to their last rounds (2 and 3); make passes every
+       round's number.
+     - ``signoff/srm_lane_c0.toml``, ``signoff/srm_xlate_c0.toml``
+   * - RV11
+     - Release 1.1's tag came before commits whose records its README cites.
+     - minor
+     - Release 1.2 is tagged at a commit after which no layout, script or
+       configuration that its release section claims changes, and
+       ``make handoff`` ran at that commit.
+     - run V3
+   * - D1
+     - The first capture plan registered only the event bit: with a
+       poisoned update followed by another, the connection read one cycle
+       later belonged to the second update.
+     - serious
+     - ``srm_top_ecc_error`` registers ``upd_data[95:85]`` at the same edge
+       as the counters' event register; a capture at a clear's edge wins.
+     - ecc (back-to-back pairs in both orders, a clear at -2 to +2 core
+       edges); sign-off ``equiv`` and ``rtl`` of ``srm_top_d0``, run D1
+   * - D2
+     - A new register on the nearest ``clk`` leaf, which is gated, would
+       capture only with that gate's enable, and 25 sinks more on a leaf
+       would move the clock at every sink on it.
+     - serious
+     - The 25 registers take a new ungated leaf buffer beside the counters'
+       event registers' leaf; hold at FF is +7.9 ps in both modes (C0
+       +8.1).
+     - run D1 (timing before and after); sign-off ``equiv``
+   * - D3
+     - The router moves wires of nets that it does not route, clock nets
+       included, so spare ties could shift clock wires.
+     - serious
+     - Every wired net is held as a special net while only new and changed
+       nets are routed; the build fails on any clock wiring change but the
+       net that feeds the new leaf, and lists the changed signal nets.
+     - ``scripts/net_wiring`` and ``scripts/clock_wiring`` at every level,
+       ``make test_d0_checks``; run D1
+   * - D4
+     - A spare flop with its clock tied is an unclocked register, and a
+       clocked one adds sinks to a frozen tree.
+     - serious
+     - D0's spares are gates only (plan, D0 ECO).
+     - sign-off ``constrained`` at every D0 level, run D1

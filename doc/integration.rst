@@ -4,14 +4,17 @@ Derwent-SRM integration notes
 
 Derwent-SRM is placed once per 400G port, between the ACK parser, the transmit
 pipeline and the transmit scheduler. It is delivered as a hard block of
-370 x 200 um in three steppings, A0 at 820 MHz, B0 at 850 MHz and C0 at
+370 x 200 um in four steppings, A0 at 820 MHz, B0 at 850 MHz, and C0 and D0 at
 925 MHz, with the same outline, pins, clock tree and port budgets as shares of
 the period. Each faster stepping is built by timing ECO rounds on the routed
 A0 layout. B0's round found no failing path and changed nothing, so B0's
 layout is A0's. C0 changes logic cells only: 226 cells of each lane swapped to
 another threshold voltage, and in translation 19 cells resized or swapped and
 one load of a buffer tree moved to an earlier buffer. The top's own logic is
-A0's in every stepping, so any stepping can be placed in the same floorplan.
+A0's in A0 to C0, so any stepping can be placed in the same floorplan. D0 is
+built by ECO on the routed C0 layouts and adds the ``ECC_ERROR`` register
+(see Register map by stepping) and spare gates at every level (see Spare
+gates); its pins and outline are C0's.
 Its ports, word formats and registers are
 specified in Derwent-SRM interface, and its internal structure in Derwent-SRM
 plan.
@@ -58,7 +61,7 @@ Clocks
    * - clock
      - A0 period (ns)
      - B0 period (ns)
-     - C0 period (ns)
+     - C0 and D0 period (ns)
      - shift period (ns)
    * - ``clk``
      - 1.2195
@@ -179,8 +182,49 @@ scheduler asserts ``upd_ready`` only in a cycle in which it takes the update,
 and it may compute ``upd_ready`` from ``upd_valid`` and ``upd_data`` within
 that cycle (Derwent-SRM interface, section Update port).
 
-The scheduler shares the block's clock, so with C0 it runs at 925 MHz as well,
-and the update port leaves it 702.7 ps of the 1081.1 ps period.
+The scheduler shares the block's clock, so with C0 or D0 it runs at 925 MHz as
+well, and the update port leaves it 702.7 ps of the 1081.1 ps period. D0 adds
+no load to ``upd_ready``: its poisoned-line report takes the transfer from the
+counters' event register.
+
+Register map by stepping
+========================
+
+The register map is in Derwent-SRM interface, section Registers. Firmware
+tells the steppings apart by ``ID``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - stepping
+     - ``ID``
+     - registers
+   * - A0, B0, C0
+     - 0x5352_4D01
+     - ``ID``, ``CONTROL`` (bit 0), ``STATUS``, ``ECC_INJECT``, the counters;
+       0x010 is unlisted (read data 0 and SLVERR, writes SLVERR)
+   * - D0
+     - 0x5352_4D02
+     - as C0, with ``CONTROL.clear_ecc_error`` (bit 1) and ``ECC_ERROR`` at
+       0x010 (read-only: [10:0] ``conn``, [30] ``other``, [31] ``valid``)
+
+``ECC_ERROR`` holds the connection of the first update with
+``ecc_uncorrectable`` that leaves after core reset or the last clear, so that
+firmware can reopen that connection without the scheduler. An update that
+``upd_ready`` held back may leave after the reopen and the clear and report
+the connection again (Derwent-SRM interface, section Poisoned-line report).
+
+Spare gates
+===========
+
+D0 holds spare gates at every level for a later fix in metal alone: groups of
+a NAND2, a NOR2, an AOI21, an AO22 (with the group's inverter on its select, a
+2:1 mux), an inverter and a buffer around a TIELO cell, named ``spare_*``,
+inputs tied low and outputs open. The lane has 28 groups, translation 30 and
+the top 28, about 1.5% of each level's instances, spread over the standard-cell
+rows. There are no spare flops. The spares' places are listed in each level's
+``reports/spares.txt`` of the build.
 
 Transmit side
 =============
@@ -256,7 +300,7 @@ so that a view holds its own corner's delays, and without a driving cell on
 the ports, which the top's own cells drive. Each view also records its
 registers' mean clock latency, from which the top's tree clocks the
 partition's pin. The views of each stepping come from that stepping's
-routed partitions. C0's views are written from the parasitics of the
+routed partitions. C0's and D0's views are written from the parasitics of the
 partitions' own sign-off runs, so that the top times each partition as its
 sign-off did. Flat timing of the whole block (all levels' netlists and
 parasitics) agrees with the top's sign-off on the views and is run with

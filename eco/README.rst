@@ -44,8 +44,8 @@ Round
        own extraction)
 
 A round then compares the A0 DEF with its own (``scripts/instance_diff``), so C0's rounds count together, and
-fails when more than 4% of the level's instances were added, removed, resized or moved, or when a flop was
-added. It also proves the round's netlist equal to the frozen A0 netlist, register by register and with the
+fails when more than 4% of the level's instances were added, removed, resized, moved or rewired (a pin on a
+net of another driver), or when a flop was added. It also proves the round's netlist equal to the frozen A0 netlist, register by register and with the
 scan enable free (see ``tools/``).
 
 Each stage runs through the stage runner, so a round whose inputs hash as before is kept. The top's round
@@ -225,6 +225,48 @@ Checks
 - ``make test_d0_checks`` runs the wiring check on C0's first lane round against A0, the splice on a scratch
   route with a changed pin and the spares stage at a 3% share, each of which must fail.
 
+D0 change request at the top
+----------------------------
+
+The ``ECC_ERROR`` change (Derwent-SRM plan, RTL freeze) is made on the routed C0 top by a patch, not a new
+layout. The frozen RTL and bench stay as they are: ``eco/d0/rtl.patch`` and ``eco/d0/tb.patch`` are applied by
+``make d0_sources`` to copies in ``build/d0/src``, which ``designs/*_d0.json`` name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - what it does
+   * - ``d0_synth``
+     - the synthesis script
+     - the patched top whole, at A0's settings: ``files.synth`` of ``srm_top_d0``
+   * - ``d0_patch_synth``
+     - the synthesis script
+     - ``eco/d0/srm_top_patch.sv`` alone: the new ``srm_top_ecc_error``, the address decoding and the
+       read-data and response terms, with ports that meet existing nets (127 cells, 25 flops)
+   * - ``1_patch``
+     - ``eco/d0_top_patch.tcl``, with ``scripts/patch_netlist``
+     - binds each patch port to an existing pin's net or, for a register's new next state, to its D pin,
+       places the cells in free sites with free pin access near the mean of the pins they reach, swaps the
+       flops for scan flops on a new ungated leaf buffer, stitches them after
+       ``u_counters.event_seen[13]``, and destroys the wires of every net that gained or lost a pin
+   * - ``1_spares`` to ``4_final``
+     - as at the partitions
+     - the spares on the patched layout, the held route of the new and changed nets, fill and final layout
+
+The patch is checked against the patched RTL after ``1_patch`` and after ``4_final``
+(``make d0_patch_equivalence``), and the sign-off's ``equiv`` and ``rtl`` checks judge the final netlist
+against ``d0_synth``'s netlist and the patched RTL. The patch takes the core reset from ``rebuffer214``, a
+buffer of ``u_reset.core_reset_n`` with 662 ps of slack: on the register's own net the extra load and wire
+cost the counters' clock-gate enables 43 ps. A cell goes only where no held wire covers M1 or V1 over it, at
+least four M2 tracks are free, and, for the scan flops, whose pins lie on M2, no M2 wire crosses it; without
+that the held route found no access point for two pins and then left 14 shorts on M2 (run D1).
+
+``scripts/instance_diff --flops`` admits the patch's 25 flops at the top, whose share of changed instances
+(spares, patch cells and rewired registers) is held to 3%; ``scripts/clock_wiring --allow`` admits the one
+clock net that feeds the new leaf, ``clknet_leaf_26_clk``.
+
 Make targets
 ------------
 
@@ -233,6 +275,11 @@ Make targets
 
    * - target
      - result
+   * - ``make d0_top-srm_top``
+     - the top's D0: patch, spares, held route, checks against C0, proof against the patched RTL, sign-off
+       and timing before and after
+   * - ``make own_checks_d0``
+     - D0's own checks across the levels
    * - ``make eco-LEVEL``
      - one B0 round of LEVEL (``srm_lane``, ``srm_xlate`` or ``srm_top``); ``STEPPING=c0 ROUND=N`` for C0
    * - ``make c0_partition-LEVEL``

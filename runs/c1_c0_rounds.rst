@@ -114,6 +114,14 @@ Each round's netlist was proved equal to the frozen A0 netlist of its level.
      - 1,016 / 14 (7.19%)
      - 19 / 0 (0.13%)
      - 0 / 0 (0.00%)
+   * - the same with rewired instances counted (restated after the count
+       took them in)
+     - 224 (1.66%)
+     - 226 (1.67%)
+     - 19 (0.13%)
+     - 1,555 (10.85%: 525 rewired)
+     - 20 (0.14%: 1 rewired)
+     - 0 (0.00%)
    * - flops added
      - 0
      - 0
@@ -260,7 +268,7 @@ Own checks on C0
    * - SLVT share
      - lane 11.7%, translation 16.2%, top 4.4%
    * - instance changes from A0
-     - 226 of 13,530 (1.67%), 19 of 14,334 (0.13%), 0 of 13,311, no flop added
+     - 226 of 13,530 (1.67%), 19 of 14,334 (0.13%; 20, 0.14%, with the rewired instance counted), 0 of 13,311, no flop added
    * - clock wiring against A0
      - equal on all 117, 150 and 614 clock nets
 

@@ -87,7 +87,7 @@ run's sign-off runs, all passed:
    * - SLVT share, instance changes, clock wiring
      - SLVT 11.1%, 16.3%, 4.4%
      - same layouts as A0
-     - SLVT 11.7%, 16.2%, 4.4%; 226, 19 and 0 instances from A0; clock
+     - SLVT 11.7%, 16.2%, 4.4%; 226, 19 (20 with the rewired instance counted, 0.14%) and 0 instances from A0; clock
        wiring equal
    * - floorplan figures, scan shift, four-state run
      - pass (scan shift through all 15,565 flops of the top)
