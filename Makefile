@@ -618,6 +618,8 @@ handoff_level: views
 # needs theirs. SIGNOFF_FLAGS (such as --record or --release) goes to every run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITION_CORES ?= 6
+# The C0 top's sign-off runs beside D0's partitions and then beside D0's top, each on fewer cores
+SIGNOFF_OVERLAP_CORES ?= 6
 signoff_run = signoff run signoff/$(1).toml $(3) -j $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
 signoff_stepping = \
   $(call signoff_run,srm_lane$(1),$(SIGNOFF_PARTITION_CORES)) & lane=$$!; \
@@ -641,18 +643,21 @@ signoff:
 	  wait $$xlate || failed="$$failed srm_xlate_c0"; \
 	  cat build/signoff/c0_srm_lane.log build/signoff/c0_srm_xlate.log | grep "^SIGNOFF" || true; \
 	  $(RUN_LEVEL) LEVEL=srm_top eco STEPPING=c0 ROUND=1 || failed="$$failed eco_c0"; \
-	  $(call signoff_run,srm_top_c0,$(SIGNOFF_CORES),$(C0_SIGNOFF_VARS)) || failed="$$failed srm_top_c0"; \
-	  tail -qn 1 build/signoff/srm_top_c0.log; \
-	  $(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
-	  $(MAKE) --no-print-directory own_checks_b0 || failed="$$failed own_checks_b0"; \
-	  $(MAKE) --no-print-directory own_checks_c0 || failed="$$failed own_checks_c0"; \
-	  $(RUN_LEVEL) LEVEL=srm_lane d0_partition NUM_CORES=6 > build/signoff/d0_srm_lane.log 2>&1 & lane=$$!; \
-	  $(RUN_LEVEL) LEVEL=srm_xlate d0_partition NUM_CORES=6 > build/signoff/d0_srm_xlate.log 2>&1 & xlate=$$!; \
+	  $(call signoff_run,srm_top_c0,$(SIGNOFF_OVERLAP_CORES),$(C0_SIGNOFF_VARS)) & c0_top=$$!; \
+	  $(RUN_LEVEL) LEVEL=srm_lane d0_partition SIGNOFF_PARTITION_CORES=4 > build/signoff/d0_srm_lane.log 2>&1 & lane=$$!; \
+	  $(RUN_LEVEL) LEVEL=srm_xlate d0_partition SIGNOFF_PARTITION_CORES=4 > build/signoff/d0_srm_xlate.log 2>&1 & xlate=$$!; \
 	  wait $$lane || failed="$$failed srm_lane_d0"; \
 	  wait $$xlate || failed="$$failed srm_xlate_d0"; \
 	  cat build/signoff/d0_srm_lane.log build/signoff/d0_srm_xlate.log | grep "^SIGNOFF" || true; \
-	  $(RUN_LEVEL) LEVEL=srm_top d0_top > build/signoff/d0_srm_top.log 2>&1 || failed="$$failed srm_top_d0"; \
+	  $(RUN_LEVEL) LEVEL=srm_top d0_top D0_TOP_CORES=$(SIGNOFF_OVERLAP_CORES) > build/signoff/d0_srm_top.log 2>&1 & d0_top=$$!; \
+	  $(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
+	  $(MAKE) --no-print-directory own_checks_b0 || failed="$$failed own_checks_b0"; \
+	  wait $$c0_top || failed="$$failed srm_top_c0"; \
+	  tail -qn 1 build/signoff/srm_top_c0.log; \
+	  $(MAKE) --no-print-directory own_checks_c0 || failed="$$failed own_checks_c0"; \
+	  wait $$d0_top || failed="$$failed srm_top_d0"; \
 	  grep "^SIGNOFF" build/signoff/d0_srm_top.log || true; \
+	  $(RUN_LEVEL) LEVEL=srm_top d0_timing || failed="$$failed d0_timing/srm_top"; \
 	  $(MAKE) --no-print-directory own_checks_d0 || failed="$$failed own_checks_d0"; \
 	  if [ -n "$$failed" ]; then echo "signoff failed:$$failed" >&2; exit 1; fi
 

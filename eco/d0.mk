@@ -283,10 +283,12 @@ test_d0_checks:
 # The change request's patch, then the spares on it, routed with every other wire held. The clock net that feeds
 # the new leaf is the one whose wiring may differ from C0's. The top's share of changed instances holds the
 # spares (2% at most) and the patch's cells and rewired registers. Its netlist is proved against the patched
-# RTL, then signed off on the D0 partitions' runs and views.
+# RTL, then signed off on the D0 partitions' runs and views. Its timing before and after (d0_timing) reads the
+# C0 top's sign-off run too, so make signoff runs it once both are done.
 # ---------------------------------------------------------------------------------------------------------
 
 .PHONY: d0_top
+D0_TOP_CORES ?= $(SIGNOFF_CORES)
 D0_PATCHED_srm_top = $(D0_TOP_DIR)/1_patch
 D0_PATCHED_NETS_srm_top = $(D0_TOP_DIR)/reports/d0_patch_nets.txt
 D0_PATCHED_CLOCKS_srm_top = $(shell cat $(D0_TOP_DIR)/reports/d0_patch_clocks.txt 2>/dev/null)
@@ -297,8 +299,7 @@ d0_top:
 	@$(MAKE) --no-print-directory d0_top_patch
 	@$(MAKE) --no-print-directory d0_gds d0_instance_diff d0_wiring
 	@$(MAKE) --no-print-directory d0_patch_equivalence D0_CHECKPOINT=4_final
-	@$(MAKE) --no-print-directory d0_signoff SIGNOFF_PARTITION_CORES=$(SIGNOFF_CORES)
-	@$(MAKE) --no-print-directory d0_timing
+	@$(MAKE) --no-print-directory d0_signoff SIGNOFF_PARTITION_CORES=$(D0_TOP_CORES)
 
 # ---------------------------------------------------------------------------------------------------------
 # D0 OWN CHECKS

@@ -295,6 +295,36 @@ netlists were not kept have no size figure.
      - 0
      - 9,361
      - 13,306
+   * - D1
+     - ``srm_lane``
+     - D0: spares on C0 round 2, held route, whole sign-off (PASS with its recorded row)
+     - +8.2 at 1081.1
+     - 0
+     - +9.6 FF
+     - 0
+     - 0
+     - 11,296
+     - 13,722
+   * - D1
+     - ``srm_xlate``
+     - D0: spares on C0 round 3, held route, whole sign-off (PASS with its recorded row)
+     - +4.5 at 1081.1
+     - 0
+     - +9.8 FF
+     - 0
+     - 0
+     - 11,637
+     - 14,535
+   * - D1
+     - ``srm_top``
+     - D0: the ECC_ERROR patch and spares on C0's layout, held route, whole sign-off
+     - +29.1 at 1081.1
+     - 0
+     - +7.9 FF
+     - 0
+     - 0
+     - 9,414 (patched RTL)
+     - 13,630
 
 R1 to R3 and R7 rows give the flow's own routed timing; R4, R6 and A0 setup
 at 1219.5 ps and hold come from the whole sign-off runs, setup at 1176.5 ps
@@ -308,6 +338,6 @@ release run of commit c8c04cb, every configuration with the release bars),
 ``v2_release.rst`` (the release run of commit 66bfbc5, every configuration of
 the three steppings with the release bars),
 ``m1_lane_mutants.rst`` (the proofs of the lane's surviving mutants, no
-layout).
+layout), ``d1_d0_eco.rst`` (the D0 stepping; WNS at the C0 period only).
 ``signoff.csv`` holds the figures of the whole runs, written by
 ``signoff run --record``.

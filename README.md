@@ -144,7 +144,7 @@ no logic was added to reach the first estimate.
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `scripts/` | own checks and small generators |
 | `designs/` | design descriptions for sign-off, written by `scripts/design_json` |
-| `eco/` | the B0 and C0 timing ECO rounds and their make rules |
+| `eco/` | the B0 and C0 timing ECO rounds, D0's patches (`eco/d0`), spares and held route, and their make rules |
 | `runs/` | run table, run records, pictures and the recorded sign-off figures |
 
 ## Tools
@@ -161,10 +161,13 @@ as installed; rumur (Debian) runs the Murphi models.
                                # to global placement, equivalence, four-state run, early checks of
                                # every level, and the own checks' failing inputs
     make signoff               # A0 of every level to GDS, its whole sign-off, the B0 and C0 ECO
-                               # rounds and their sign-off, and the own checks of every stepping
+                               # rounds, D0's ECO and every sign-off, the own checks of every
+                               # stepping and the comparison of the released DEFs
     make handoff               # GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of each level
                                # and stepping, with a manifest
     make eco-srm_lane          # one B0 round (also srm_xlate, srm_top); STEPPING=c0 ROUND=N for C0
+    make d0_partition-srm_lane # a partition's D0 (also srm_xlate); make d0_top-srm_top for the top
+    make own_checks_d0         # D0's own checks across the levels
     make flow-srm_lane         # one level through the flow (also srm_xlate, srm_top)
     make model                 # Murphi models, outside CI
 
