@@ -50,6 +50,23 @@ srm_lane_c0,setup_slack_ns,0.008226
 srm_lane_c0,synth_cells,11296
 srm_lane_c0,timed_endpoints,9782
 srm_lane_c0,wire_length_um,166941
+srm_lane_d0,bench_cycles,6963
+srm_lane_d0,bench_idle_latency_cycles,15
+srm_lane_d0,bench_sack_lost_cycles,0
+srm_lane_d0,bench_stream_end_ns,7361
+srm_lane_d0,bench_stream_start_ns,1957
+srm_lane_d0,cell_area_um2,2022.8
+srm_lane_d0,core_area_um2,3605.2
+srm_lane_d0,die_area_um2,10103.4
+srm_lane_d0,excepted_endpoints,0
+srm_lane_d0,exceptions,2
+srm_lane_d0,hold_slack_ns,0.009578
+srm_lane_d0,period_ns,1.0811
+srm_lane_d0,power_mw,24.0576
+srm_lane_d0,setup_slack_ns,0.008226
+srm_lane_d0,synth_cells,11296
+srm_lane_d0,timed_endpoints,9782
+srm_lane_d0,wire_length_um,167006
 srm_top,bench_cycles,6947
 srm_top,bench_idle_latency_cycles,15
 srm_top,bench_sack_lost_cycles,0
@@ -101,6 +118,23 @@ srm_top_c0,setup_slack_ns,0.054934
 srm_top_c0,synth_cells,9361
 srm_top_c0,timed_endpoints,19536
 srm_top_c0,wire_length_um,148271
+srm_top_d0,bench_cycles,6963
+srm_top_d0,bench_idle_latency_cycles,15
+srm_top_d0,bench_sack_lost_cycles,0
+srm_top_d0,bench_stream_end_ns,7361
+srm_top_d0,bench_stream_start_ns,1957
+srm_top_d0,cell_area_um2,2541.8
+srm_top_d0,core_area_um2,72690.8
+srm_top_d0,die_area_um2,74000
+srm_top_d0,excepted_endpoints,0
+srm_top_d0,exceptions,2
+srm_top_d0,hold_slack_ns,0.007923
+srm_top_d0,period_ns,1.0811
+srm_top_d0,power_mw,142.582
+srm_top_d0,setup_slack_ns,0.02911
+srm_top_d0,synth_cells,9414
+srm_top_d0,timed_endpoints,19636
+srm_top_d0,wire_length_um,152252
 srm_xlate,bench_cycles,6947
 srm_xlate,bench_idle_latency_cycles,15
 srm_xlate,bench_sack_lost_cycles,0
@@ -152,3 +186,20 @@ srm_xlate_c0,setup_slack_ns,0.004525
 srm_xlate_c0,synth_cells,11637
 srm_xlate_c0,timed_endpoints,11952
 srm_xlate_c0,wire_length_um,127956
+srm_xlate_d0,bench_cycles,6963
+srm_xlate_d0,bench_idle_latency_cycles,15
+srm_xlate_d0,bench_sack_lost_cycles,0
+srm_xlate_d0,bench_stream_end_ns,7361
+srm_xlate_d0,bench_stream_start_ns,1957
+srm_xlate_d0,cell_area_um2,2154.68
+srm_xlate_d0,core_area_um2,3979.41
+srm_xlate_d0,die_area_um2,10482.4
+srm_xlate_d0,excepted_endpoints,0
+srm_xlate_d0,exceptions,2
+srm_xlate_d0,hold_slack_ns,0.009771
+srm_xlate_d0,period_ns,1.0811
+srm_xlate_d0,power_mw,44.3161
+srm_xlate_d0,setup_slack_ns,0.004523
+srm_xlate_d0,synth_cells,11637
+srm_xlate_d0,timed_endpoints,11952
+srm_xlate_d0,wire_length_um,128026

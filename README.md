@@ -122,6 +122,22 @@ no logic was added to reach the first estimate.
 - The lane's first C0 round and translation's second were set aside (clock
   wires moved; 10.85% of instances changed, counting rewired ones); only their records remain, and
   `make signoff` runs the rounds on the path to each last round.
+- D0 costs the top 25.8 ps of setup (+54.9 to +29.1 ps at sign-off): the
+  patch's new wires run beside the output stage's slowest path and add
+  coupling to it. Hold at FF moves from +8.1 to +7.9 ps. The partitions keep
+  C0's slack, whose thin margins stand as above.
+- The D0 bench leaves two cases undirected: a core reset at the edge of a
+  capture (the bench's expectation gives the reset the win, as specified,
+  but no case aims at it), and a write that `axi_rst_n` cuts short while it
+  may clear `ECC_ERROR` (the bench then skips its check with a note; no run
+  does it).
+- The plan asked for `except = ["spare_*"]` in the partitions' D0 frozen
+  tables. The spares drive nothing, so no kept item counts them as a
+  change, and the sign-off fails an except entry that matches no change;
+  the tables keep `logic` and `clock_tree` without one. The top's table
+  keeps ports, pins, pin order, outline and placement; its logic and clock
+  tree are judged by the equivalence proofs and the clock-wiring
+  comparison.
 - DRC runs on sampled windows at the top; the kit has no LVS deck, so the
   metal is traced to the cells' pins only.
 - The Murphi lane model leaves out single-bit errors, appends and the merge
