@@ -296,7 +296,7 @@ D0_SHARE_PCT_srm_top := 3
 D0_FLOPS_srm_top = $(shell grep -c DFFHQN $(D0_PATCH_DIR)/synth.v 2>/dev/null)
 d0_top:
 	@test "$(LEVEL)" = srm_top || { echo "d0_top is the top's: make d0_top-srm_top" >&2; exit 1; }
-	@$(MAKE) --no-print-directory d0_top_patch
+	@$(MAKE) --no-print-directory d0_synth d0_top_patch
 	@$(MAKE) --no-print-directory d0_gds d0_instance_diff d0_wiring
 	@$(MAKE) --no-print-directory d0_patch_equivalence D0_CHECKPOINT=4_final
 	@$(MAKE) --no-print-directory d0_signoff SIGNOFF_PARTITION_CORES=$(D0_TOP_CORES)
