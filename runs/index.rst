@@ -325,6 +325,16 @@ netlists were not kept have no size figure.
      - 0
      - 9,414 (patched RTL)
      - 13,630
+   * - V3
+     - all
+     - release 1.2: clean clone of e719481, make signoff with the release bars, 2 h 24 min; srm_top_d0 signed off again at 2e0e6a5
+     - as D1 and C1
+     -
+     -
+     - 0
+     - 0
+     - as D1
+     - as D1
 
 R1 to R3 and R7 rows give the flow's own routed timing; R4, R6 and A0 setup
 at 1219.5 ps and hold come from the whole sign-off runs, setup at 1176.5 ps
@@ -338,6 +348,8 @@ release run of commit c8c04cb, every configuration with the release bars),
 ``v2_release.rst`` (the release run of commit 66bfbc5, every configuration of
 the three steppings with the release bars),
 ``m1_lane_mutants.rst`` (the proofs of the lane's surviving mutants, no
-layout), ``d1_d0_eco.rst`` (the D0 stepping; WNS at the C0 period only).
+layout), ``d1_d0_eco.rst`` (the D0 stepping; WNS at the C0 period only),
+``v3_release.rst`` (the release run of release 1.2, every configuration of the
+four steppings with the release bars).
 ``signoff.csv`` holds the figures of the whole runs, written by
 ``signoff run --record``.

@@ -17,25 +17,32 @@ frozen RTL and bench) and spare gates at every level.
 
 ## Status
 
-D0 (run D1, `runs/d1_d0_eco.rst`, layouts of commit 69cba1c) passes every
-sign-off check at the three levels except `record`, which needed the
-recorded rows, and the top's `levels`, which reads the partitions' runs. The
+Release 1.2 is commit 2e0e6a5 (tag v1.2). `make signoff` with the release
+bars, from a clean checkout of e719481, gave SIGNOFF PASS at the three A0
+levels, at `srm_lane_c0` and `srm_xlate_c0`, and at `srm_lane_d0` and
+`srm_xlate_d0`; B0 and `srm_top_c0` failed on the frozen check alone, as
+released; every own check of the four steppings passed, and every A0, B0
+and C0 DEF equals release 1.1's byte for byte (run V3,
+`runs/v3_release.rst`). `srm_top_d0` failed there only on the checks that
+read the patched top's synthesis, which `make d0_top` did not build; commit
+2e0e6a5 adds that step, and the top's D0 sign-off with the release bars,
+run again in the same clone at that commit, gave SIGNOFF PASS. A whole
+clean run at 2e0e6a5 was not made. The design is therefore signed off as A0
+at 820 MHz, as C0 at 925 MHz for both partitions, and as D0 at 925 MHz at
+all three levels; B0 and the C0 top are not signed off, for the reason below.
+
+D0 (run D1, `runs/d1_d0_eco.rst`, layouts of commit 69cba1c, rebuilt byte
+for byte in run V3) is an ECO on the routed C0 layouts at C0's clocks. The
 top's patch adds 128 cells (25 scan flops on a new ungated clock leaf) in
 free sites, moves or removes no cell, reroutes the 55 nets that gained or
-lost a pin and holds every other wire; the partitions change only by their
-spares, with every C0 wire kept. Its netlist is proved equal to the patched
-RTL. Setup at the top falls from +54.9 to +29.1 ps at SS and hold from +8.1
-to +7.9 ps at FF; the partitions keep C0's slack to 0.1 ps.
+lost a pin and holds every other wire; every level gains spare gates
+(1.45% to 1.47% of its instances), and the partitions change in nothing
+else. The top's netlist is proved equal to the patched RTL and to its
+synthesis. Setup at the top falls from +54.9 to +29.1 ps at SS and hold
+from +8.1 to +7.9 ps at FF; the partitions keep C0's slack.
 
-Release 1.1 is commit 66bfbc5 (tag v1.1). `make signoff` with the release
-bars, from a clean checkout of it, gave SIGNOFF PASS at the three A0 levels,
-at `srm_lane_c0` and at `srm_xlate_c0`, passed every check of `srm_top_c0`
-but frozen, failed B0 on the frozen check alone as in release 1.0, and every
-own check of the three steppings passed (run V2, `runs/v2_release.rst`). The
-design is therefore signed off as A0 at 820 MHz, and at 925 MHz for both
-partitions; B0 and the C0 top are not signed off, for the reason below. The
-C0 figures come from run C1 (`runs/c1_c0_rounds.rst`, layouts of commit
-11042a2), whose layouts run V2 rebuilt byte for byte.
+Release 1.1 was commit 66bfbc5 (tag v1.1, run V2): A0 at every level and
+C0's partitions signed off, B0 and the C0 top open on the frozen check.
 
 A0 is closed and frozen at commit 9ae9b21. `make signoff` from a clean
 checkout of that commit rebuilt every level to GDS and gave SIGNOFF PASS at
@@ -79,9 +86,9 @@ translation's view holds 3.2 ps.
 | --- | --- | --- | --- | --- | --- |
 | core clock | 1219.5 ps (A0), 1176.5 ps (B0), 1081.1 ps (C0) | setup +97.8 (lane), +123.5 (translation), +134.9 (top) ps at SS; run A0, 9ae9b21 | setup +75.0, +80.5, +119.9 ps at SS; run E1, 8e46d06 | setup +8.2, +4.5, +54.9 ps at SS; run C1, 11042a2 | setup +8.2, +4.5, +29.1 ps at SS; run D1, 69cba1c |
 | hold, SS and FF | 8 ps uncertainty | FF +9.6, +9.8, +8.1 ps; run A0, 9ae9b21 | FF +9.6, +9.8, +8.1 ps; run E1 | FF +9.6, +9.8, +8.1 ps; run C1 | FF +9.6, +9.8, +7.9 ps; run D1 |
-| flat timing across the levels | setup and hold met in both modes | setup +114.7 ps (SS), hold +8.1 ps (FF); at 1176.5 ps setup +71.7 ps; run A0 | setup +71.7 ps (SS), hold +8.1 ps (FF), both modes at 1176.5 ps; run E1 | setup +3.2 ps (SS), hold +8.1 ps (FF), both modes at 1081.1 ps; run C1 | see run V3 |
+| flat timing across the levels | setup and hold met in both modes | setup +114.7 ps (SS), hold +8.1 ps (FF); at 1176.5 ps setup +71.7 ps; run A0 | setup +71.7 ps (SS), hold +8.1 ps (FF), both modes at 1176.5 ps; run E1 | setup +3.2 ps (SS), hold +8.1 ps (FF), both modes at 1081.1 ps; run C1 | setup +3.2 ps (SS), hold +7.9 ps (FF), both modes at 1081.1 ps; run V3 |
 | partitions' views at the top | minimum period within the period | met; run A0 | met; run E1 | 1,073.0 ps (lane), 1,077.9 ps (translation); run C1 | met (`levels` and the top's minimum-period items); run D1 |
-| port registers from the mean clock arrival | at most 30 ps | at most 24.9 ps flat (translation, SS); run A0 | at most 24.9 ps flat (translation, SS); run E1 | at most 24.9 ps flat (translation, SS); run C1 | see run V3 |
+| port registers from the mean clock arrival | at most 30 ps | at most 24.9 ps flat (translation, SS); run A0 | at most 24.9 ps flat (translation, SS); run E1 | at most 24.9 ps flat (translation, SS); run C1 | at most 25.3 ps flat (translation, SS); run V3 |
 | SACK blocks lost beyond appends and splits | 0 | 0; `srm_tb` workload, run A0 | same RTL | 0; run C1 | 0; run D1 (patched bench) |
 | idle latency, block to last update | at most 18 cycles | 15; run A0 | same RTL | 15; run C1 | 15; run D1 |
 | utilization, lane / translation | 52% / 54% | 51.2% / 54.3%; run A0 | unchanged (frozen layout) | unchanged (no cell added) | 51.6% / 54.8% with the spares; run D1 |
@@ -90,7 +97,7 @@ translation's view holds 3.2 ps.
 | SLVT share of cells | at most 32% per level | 11.1%, 16.3%, 4.4%; run A0 | unchanged | 11.7%, 16.2%, 4.4%; run C1 | 11.6%, 16.0%, 4.4%; run D1 |
 | static IR drop | 3% per rail: 1.0% per partition, 2.0% top | 0.38%, 0.46%, 1.46% (sums 1.84% and 1.92%); run A0 | 0.40%, 0.47%, 1.49% (sums 1.89% and 1.97%); run E1 | 0.43%, 0.52%, 1.57% (sums 2.00% and 2.08%; 2.00% and 2.08% with every current at 925 MHz); run C1 | 0.43%, 0.52%, 1.57% (sums 2.00% and 2.08%, also at 925 MHz); run D1 |
 | cells | 112,000 first estimated; 65,964 in the corrected plan | 66,182 synthesized (4 x 11,296 + 11,637 + 9,361); run A0 | the A0 netlists, unchanged by the ECO | the A0 netlists; no cell added | 9,414 synthesized at the top (patched RTL), partitions as A0; run D1 |
-| sign-off verdict | SIGNOFF PASS | PASS at all three levels; runs A0 and V2 (release bars) | OPEN at all three levels (frozen check, see above); run E1; FAIL on frozen alone with the release bars, run V2 | PASS (lane, translation), OPEN (top, frozen check); run C1; with the release bars PASS (lane, translation) and FAIL on frozen alone (top), run V2 | every check but `record` (no row yet) and the top's `levels`; run D1 |
+| sign-off verdict | SIGNOFF PASS | PASS at all three levels; runs A0 and V2 (release bars) | OPEN at all three levels (frozen check, see above); run E1; FAIL on frozen alone with the release bars, run V2 | PASS (lane, translation), OPEN (top, frozen check); run C1; with the release bars PASS (lane, translation) and FAIL on frozen alone (top), run V2 | PASS (lane, translation) with the release bars, run V3; top PASS at 2e0e6a5, run V3 |
 | ECO change | at most 4% of instances per level, counted from A0 | | 0 of 13,530, 14,334 and 13,311 instances (0.00%), no flop added, netlists proved equal to A0; run E1 | 226 (1.67%), 20 (0.14%: 19 resized or swapped, 1 rewired) and 0 instances changed, none moved, no flop added, clock wiring equal to A0, netlists proved equal to A0; run C1 | spares 196 (1.45%), 210 (1.47%), 196 (1.46%); top patch 128 cells, 16 rewired, 0 moved or removed; 0, 0 and 54 signal nets rewired, 1 clock net (the new leaf's); run D1 |
 
 Figures through an SRAM rest on the kit's typical-only SRAM views with a 10%
