@@ -145,6 +145,10 @@ no logic was added to reach the first estimate.
   keeps ports, pins, pin order, outline and placement; its logic and clock
   tree are judged by the equivalence proofs and the clock-wiring
   comparison.
+- Release 1.2's whole clean run was made at e719481, one commit before the
+  tag; at the tag (2e0e6a5, which adds the top's missing synthesis step to
+  `make d0_top`) only the top's D0 sign-off, D0's own checks and the
+  hand-off ran again, in the same clone.
 - DRC runs on sampled windows at the top; the kit has no LVS deck, so the
   metal is traced to the cells' pins only.
 - The Murphi lane model leaves out single-bit errors, appends and the merge
