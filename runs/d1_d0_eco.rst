@@ -23,7 +23,7 @@ on a new ungated leaf (``clkbuf_leaf_d0_clk``, a BUFx4 as its neighbours, on
 ``u_counters.event_seen[13]``), and joined them to the chain after
 ``u_counters.event_seen[13]`` (chain 34, 732 to 757 flops). The patched
 netlist was proved equal to the patched RTL before routing and again on the
-final layout (eqcheck, 7 to 10 s each).
+final layout (the equivalence checker of tools/, 7 to 10 s each).
 
 Three attempts at the top's layout:
 
