@@ -9,6 +9,7 @@ include tools/checks.mk
 include murphi/model.mk
 include formal/mutants.mk
 include eco/d0.mk
+include eco/d1.mk
 
 LEVELS := srm_lane srm_xlate srm_top
 LEVEL ?= srm_lane
