@@ -584,6 +584,8 @@ handoff:
 	@scripts/handoff_manifest $(HANDOFF_DIR)/c0 C0 $(HANDOFF_COMMIT)
 	@for level in $(LEVELS); do $(RUN_LEVEL) LEVEL=$$level handoff_d0_level; done
 	@scripts/handoff_manifest $(HANDOFF_DIR)/d0 D0 $(HANDOFF_COMMIT)
+	@$(RUN_LEVEL) LEVEL=srm_top handoff_d1
+	@scripts/handoff_manifest $(HANDOFF_DIR)/d1 D1 $(HANDOFF_COMMIT)
 
 # One level's files: folder, routed database without its suffix, views folder, SPEF, and settings for the SDC
 # session
@@ -619,7 +621,8 @@ handoff_level: views
 # needs theirs. SIGNOFF_FLAGS (such as --record or --release) goes to every run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITION_CORES ?= 6
-# The C0 top's sign-off runs beside D0's partitions and then beside D0's top, each on fewer cores
+# The C0 top's sign-off runs beside D0's partitions and then beside D0's top, each on fewer cores. D1's top,
+# which starts from the D0 top's sign-off run, runs beside D0's own checks.
 SIGNOFF_OVERLAP_CORES ?= 6
 signoff_run = signoff run signoff/$(1).toml $(3) -j $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
 signoff_stepping = \
@@ -659,7 +662,12 @@ signoff:
 	  wait $$d0_top || failed="$$failed srm_top_d0"; \
 	  grep "^SIGNOFF" build/signoff/d0_srm_top.log || true; \
 	  $(RUN_LEVEL) LEVEL=srm_top d0_timing || failed="$$failed d0_timing/srm_top"; \
+	  $(RUN_LEVEL) LEVEL=srm_top d1_top > build/signoff/d1_srm_top.log 2>&1 & d1_top=$$!; \
 	  $(MAKE) --no-print-directory own_checks_d0 || failed="$$failed own_checks_d0"; \
+	  wait $$d1_top || failed="$$failed srm_top_d1"; \
+	  grep "^SIGNOFF" build/signoff/d1_srm_top.log || true; \
+	  $(RUN_LEVEL) LEVEL=srm_top d1_timing || failed="$$failed d1_timing/srm_top"; \
+	  $(MAKE) --no-print-directory own_checks_d1 || failed="$$failed own_checks_d1"; \
 	  if [ -n "$$failed" ]; then echo "signoff failed:$$failed" >&2; exit 1; fi
 
 # ---------------------------------------------------------------------------------------------------------
@@ -691,7 +699,7 @@ check_early:
 check_function_d0: d0_sources
 	signoff run signoff/srm_top_d0.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_function_d0
 
-check: check_function check_function_d0
+check: check_function check_function_d0 check_function_d1
 	@$(RUN_LEVEL) LEVEL=srm_lane ci
 	@$(RUN_LEVEL) LEVEL=srm_lane -o global_place equivalence
 	@$(MAKE) --no-print-directory xcheck

@@ -54,9 +54,10 @@ d1_synth: d1_sources
 D1_START = $(CURDIR)/build/srm_top_d0/4_final
 D1_START_RUN = $(CURDIR)/build/signoff/srm_top_d0
 D1_SIGNOFF_RUN = $(CURDIR)/build/signoff/srm_top_d1
-D1_PARTITION_VIEWS = $(foreach level,$(PARTITION_LEVELS),$(CURDIR)/build/$(level)_d0/views/$(level))
+D1_PARTITIONS := srm_xlate srm_lane
+D1_PARTITION_VIEWS = $(foreach level,$(D1_PARTITIONS),$(CURDIR)/build/$(level)_d0/views/$(level))
 D1_LEFS = $(addsuffix .lef,$(D1_PARTITION_VIEWS))
-D1_GDS = $(foreach level,$(PARTITION_LEVELS),$(CURDIR)/build/$(level)_d0/4_final.gds)
+D1_GDS = $(foreach level,$(D1_PARTITIONS),$(CURDIR)/build/$(level)_d0/4_final.gds)
 D1_CORES ?= 6
 D1_ENV = RESULTS_DIR=$(D1_TOP_DIR) LOG_DIR=$(D1_TOP_DIR)/logs REPORTS_DIR=$(D1_TOP_DIR)/reports \
   CLOCK_PERIOD=$(D0_PERIOD) NUM_CORES=$(D1_CORES) \
@@ -179,3 +180,86 @@ d1_top:
 	@$(MAKE) --no-print-directory d1_synth d1_top_patch
 	@$(MAKE) --no-print-directory d1_gds d1_instance_diff d1_wiring d1_patch_equivalence
 	@$(MAKE) --no-print-directory d1_signoff
+
+# ---------------------------------------------------------------------------------------------------------
+# D1 OWN CHECKS
+# Flat timing at the D0 period in both modes at SS and FF with the port registers' arrival, clock arrival and
+# the IR-drop sums on the D1 top's sign-off run and the D0 partitions' runs; the SLVT share; instance changes,
+# kept wires and clock wiring against D0; scan shift through every chain; the four-state run with the spares in
+# the logic.
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: own_checks_d1 own_scan_shift_d1 xcheck_d1 d1_pictures handoff_d1 test_d1_checks check_function_d1
+OWN_RUNS_D1 = srm_top=build/signoff/srm_top_d1 srm_xlate=build/signoff/srm_xlate_d0 srm_lane=build/signoff/srm_lane_d0
+own_checks_d1:
+	@failed=""; for check in own_flat_timing own_clock_latency own_ir; do \
+	  $(MAKE) --no-print-directory $$check -o own_levels OWN_PERIOD=$(D0_PERIOD) OWN_RUNS="$(OWN_RUNS_D1)" OWN_IR_MHZ=925 \
+	    OWN_DIR=$(OWN_DIR)/d1 OWN_EXPORT_DIR=$(OWN_EXPORT_DIR) || failed="$$failed $$check"; done; \
+	  scripts/slvt_share srm_lane build/srm_lane_d0/4_final.def srm_xlate build/srm_xlate_d0/4_final.def \
+	    srm_top build/srm_top_d1/4_final.def || failed="$$failed own_slvt"; \
+	  $(RUN_LEVEL) LEVEL=srm_top -o d1_final d1_instance_diff d1_wiring || failed="$$failed d1_changes"; \
+	  $(MAKE) --no-print-directory own_scan_shift_d1 || failed="$$failed own_scan_shift_d1"; \
+	  $(MAKE) --no-print-directory xcheck_d1 || failed="$$failed xcheck_d1"; \
+	  $(MAKE) --no-print-directory test_d1_checks || failed="$$failed test_d1_checks"; \
+	  if [ -n "$$failed" ]; then echo "D1 own checks failed:$$failed" >&2; exit 1; fi
+
+own_scan_shift_d1:
+	@mkdir -p $(OWN_DIR)/d1/scan_shift
+	@for database in srm_top:build/srm_top_d1 srm_xlate:build/srm_xlate_d0 srm_lane:build/srm_lane_d0; do \
+	  level=$${database%%:*}; folder=$${database#*:}; \
+	  CHECKPOINT_IN=$(CURDIR)/$$folder/4_final.odb NETLIST_OUT=$(OWN_DIR)/d1/scan_shift/$$level.v \
+	    $(PNR) scripts/write_netlist.tcl > $(OWN_DIR)/d1/scan_shift/$$level.log 2>&1 \
+	    || { tail -5 $(OWN_DIR)/d1/scan_shift/$$level.log; exit 1; }; \
+	  echo "$$level: netlist of $$folder/4_final.odb"; done
+	@$(SCAN_SHIFT) srm_top_d1 srm_top $(addprefix $(OWN_DIR)/d1/scan_shift/,srm_top.v srm_xlate.v srm_lane.v)
+
+xcheck_d1: d1_sources
+	@XCHECK_DESIGN=$(CURDIR)/designs/srm_top_d1.json XCHECK_BENCH=$(D1_SRC)/tb/srm_xcheck_tb.sv $(XCHECK) d1_top
+
+# CI: the D1 copy's design and bench groups at the top
+check_function_d1: d1_sources
+	signoff run signoff/srm_top_d1.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_function_d1
+
+# The metal-only check must stop on D0's top, which added cells to C0's
+test_d1_checks:
+	@mkdir -p $(D1_TOP_DIR)/tests
+	@$(call own_expect_failure,ADDITIONAL_LEFS="$(D1_LEFS)" scripts/instance_diff --metal-only --limit 100 $(D0_START_srm_top).def \
+	  build/srm_top_d0/4_final.def,$(D1_TOP_DIR)/tests/metal_only.log,instance_diff --metal-only,metal-only.change:.324)
+
+# PICTURES OF THE TOP
+# The spares that D1 used in the first highlight colour, those left in the second; the zoom covers the patch
+D1_PICTURE_AREA ?= 150 172 230 202
+d1_pictures:
+	@mkdir -p $(D1_TOP_DIR)/pictures
+	@PICTURE_DEF=$(D1_TOP_DIR)/4_final.def PICTURE_FILE=$(D1_TOP_DIR)/pictures/d1_top.png \
+	  PICTURE_ZOOM=$(D1_TOP_DIR)/pictures/d1_top_patch.png PICTURE_AREA="$(D1_PICTURE_AREA)" \
+	  D1_USED="$$(grep -o '^spare [^ ]*' $(D1_TOP_DIR)/reports/d1_patch.txt | cut -d' ' -f2 | sort -u | tr '\n' ' ')" \
+	  ADDITIONAL_LEFS="$(D1_LEFS)" $(PICTURE_GUI) $(CURDIR)/eco/d1_picture.tcl > $(D1_TOP_DIR)/logs/d1_picture.log 2>&1 \
+	  || { tail -5 $(D1_TOP_DIR)/logs/d1_picture.log; exit 1; }
+	@ls $(D1_TOP_DIR)/pictures/d1_top*.png
+
+# VIEWS AND HAND-OFF
+# The D1 top's views and SPEF come from its sign-off run's parasitics, which must have judged its DEF as it is
+# now, as D0's. Its partitions are D0's, read through their views of the same corner.
+.PHONY: d1_views
+d1_views: d1_final
+	$(d1_level_check)
+	@judged=$$(jq -r '.inputs["build/srm_top_d1/4_final.def"] // empty' $(D1_SIGNOFF_RUN)/report.json 2>/dev/null || true); \
+	  if [ -z "$$judged" ] || [ "$$judged" != "$$(sha256sum < $(D1_TOP_DIR)/4_final.def | cut -d' ' -f1)" ]; then \
+	    echo "the sign-off run in $(D1_SIGNOFF_RUN) did not judge $(D1_TOP_DIR)/4_final.def as it is now" >&2; exit 1; fi
+	@for corner in $(VIEW_CORNERS); do \
+	  case $$corner in SS) libs='$(SLOW_LIB_FILES)';; TT) libs='$(TYPICAL_LIB_FILES)';; FF) libs='$(FAST_LIB_FILES)';; esac; \
+	  parasitics=$(D1_SIGNOFF_RUN)/parasitics/$$corner.spef; \
+	  test -s $$parasitics || { echo "no sign-off parasitics $$parasitics" >&2; exit 1; }; \
+	  partitions="$(foreach view,$(D1_PARTITION_VIEWS),$(view)_$$corner.lib)"; \
+	  $(D1_ENV) CHECKPOINT_IN=$(D1_TOP_DIR)/4_final.odb VIEW_CORNER=$$corner LIB_FILES="$$libs" \
+	    ADDITIONAL_LIBS="$$partitions" VIEW_PARASITICS=$$parasitics $(STAGE) views_$$corner layout $(CURDIR)/eco/views.tcl $(D1_TOP_DIR)/views/$(LEVEL)_$$corner.lib \
+	    $(D1_TOP_DIR)/4_final.odb $$parasitics; \
+	  grep -h "^Views" $(D1_TOP_DIR)/logs/views_$$corner.log; \
+	  test -s $(D1_TOP_DIR)/views/$(LEVEL)_$$corner.latency; \
+	done
+
+handoff_d1: d1_views
+	@$(call handoff_copy,$(HANDOFF_DIR)/d1/$(LEVEL),$(D1_TOP_DIR)/4_final,$(D1_TOP_DIR)/views,$(D1_SIGNOFF_RUN)/parasitics/SS.spef,\
+	  CLOCK_PERIOD=$(D0_PERIOD) ADDITIONAL_LIBS="$(addsuffix _SS.lib,$(D1_PARTITION_VIEWS))")
+	@for corner in SS TT FF; do cp $(D1_SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF_DIR)/d1/$(LEVEL)/$(LEVEL)_$$corner.spef; done
