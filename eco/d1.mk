@@ -49,7 +49,7 @@ d1_synth: d1_sources
 # ---------------------------------------------------------------------------------------------------------
 
 .PHONY: d1_paths d1_top_patch d1_route d1_final d1_gds d1_instance_diff d1_wiring d1_patch_equivalence \
-  d1_signoff d1_timing d1_top
+  d1_signoff d1_timing d1_top d1_figures
 
 D1_START = $(CURDIR)/build/srm_top_d0/4_final
 D1_START_RUN = $(CURDIR)/build/signoff/srm_top_d0
@@ -137,6 +137,13 @@ d1_wiring: d1_final
 	  --report $(D1_TOP_DIR)/reports/net_wiring_nets.txt | tee $(D1_TOP_DIR)/reports/net_wiring.txt
 	@scripts/clock_wiring $(D1_START).def $(D1_TOP_DIR)/4_final.def | tee $(D1_TOP_DIR)/reports/clock_wiring.txt
 
+# Routed length of each net that the patch routed, and each used spare's distance to the cells it drives
+.PHONY: d1_figures
+d1_figures: d1_final
+	@eco/d1_figures $(D1_TOP_DIR)/4_final.def $(D1_TOP_DIR)/reports/spliced_nets.txt \
+	  $$(grep -o '^spare [^ ]*' $(D1_TOP_DIR)/reports/d1_patch.txt | cut -d' ' -f2 | sort -u) \
+	  | tee $(D1_TOP_DIR)/reports/d1_figures.txt
+
 # The D1 netlist against the D1 RTL
 d1_patch_equivalence: d1_final
 	@CHECKPOINT_IN=$(D1_TOP_DIR)/4_final.odb NETLIST_OUT=$(D1_TOP_DIR)/4_final_logic.v \
@@ -178,7 +185,7 @@ d1_timing: d1_final
 d1_top:
 	$(d1_level_check)
 	@$(MAKE) --no-print-directory d1_synth d1_top_patch
-	@$(MAKE) --no-print-directory d1_gds d1_instance_diff d1_wiring d1_patch_equivalence
+	@$(MAKE) --no-print-directory d1_gds d1_instance_diff d1_wiring d1_figures d1_patch_equivalence
 	@$(MAKE) --no-print-directory d1_signoff
 
 # ---------------------------------------------------------------------------------------------------------
