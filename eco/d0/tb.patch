@@ -13,13 +13,13 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
  
    // CLOCKS AND RESETS
    real  period_ns;
-@@ -196,6 +198,35 @@
+@@ -196,6 +198,39 @@
    int            block_after_append;
    longint        last_seg_edge;
  
 +  // ECC_ERROR as expected from the updates transferred, the clears and the core resets
 +  bit [31:0]     ecc_error;
-+  bit            ecc_error_known;   // low after axi_rst_n cut short a write that may clear it
++  bit [31:0]     ecc_error_others[$]; // other values allowed after axi_rst_n cut short a clearing write
 +  longint        poison_edges[$];   // recent uncorrectable transfers
 +  bit [10:0]     poison_conns[$];
 +  longint        last_poison_edge;
@@ -33,6 +33,10 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
 +  bit            bvalid_before;
 +  longint        response_edge;     // clk edge at which s_axi_bvalid last rose
 +  longint        read_address_edge; // clk edge of the last read address transfer
++  longint        core_reset_edge;   // first edge of the last core reset
++  longint        reset_take_edge;   // update transfer at that edge
++  int            cut_one_channel;   // clearing writes cut short after one transfer, and after both
++  int            cut_both_channels;
 +
 +  // upd_ready held low and raised for release_length edges from release_edge. With watch_event set
 +  // the driver finds that edge one edge ahead from the AXI channels: 1 for the edge at which the
@@ -49,18 +53,21 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
    initial begin
      model   = new();
      board   = new(model);
-@@ -239,8 +270,64 @@
+@@ -239,8 +274,99 @@
      same_edge_pairs    = 0;
      block_after_append = 0;
      background_on      = 0;
 +    ecc_error          = 0;
-+    ecc_error_known    = 1;
 +    last_poison_edge   = -1;
 +    written_addr_taken = 0;
 +    written_data_taken = 0;
 +    bvalid_before      = 0;
 +    response_edge      = -1;
 +    read_address_edge  = -1;
++    core_reset_edge    = -1;
++    reset_take_edge    = -1;
++    cut_one_channel    = 0;
++    cut_both_channels  = 0;
 +    hold_updates       = 0;
 +    release_edge       = -1;
 +    release_length     = 0;
@@ -85,6 +92,7 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
 +    end
 +    if (!word[ST_ECC_UNCORRECTABLE]) return;
 +    ecc_error = ecc_error_after(ecc_error, word[95:85]);
++    foreach (ecc_error_others[i]) ecc_error_others[i] = ecc_error_after(ecc_error_others[i], word[95:85]);
 +    last_poison_edge = cycle;
 +    poison_edges.push_back(cycle);
 +    poison_conns.push_back(word[95:85]);
@@ -99,33 +107,71 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
 +  endfunction
 +
 +  // A clear at edge B keeps the captures of transfers at B - 1 and later, which land at B or after it
++  function automatic bit [31:0] cleared_at(longint clear_edge);
++    bit [31:0] value = 0;
++    foreach (poison_edges[i])
++      if (poison_edges[i] >= clear_edge - 1) value = ecc_error_after(value, poison_conns[i]);
++    return value;
++  endfunction
++
 +  function automatic void write_response(longint rise);
 +    response_edge = rise;
 +    if (written_addr_taken && written_data_taken && clearing_write()) begin
-+      ecc_error = 0;
-+      ecc_error_known = 1;
-+      foreach (poison_edges[i])
-+        if (poison_edges[i] >= rise - 1) ecc_error = ecc_error_after(ecc_error, poison_conns[i]);
++      ecc_error = cleared_at(rise);
++      ecc_error_others.delete();
 +    end
 +    written_addr_taken = 0;
 +    written_data_taken = 0;
 +  endfunction
 +
++  // A clearing write that axi_rst_n cuts short leaves ECC_ERROR as if the clear acted at the first
++  // edge that samples the reset, or as if the write was never made
++  function automatic void write_cut(longint reset_edge);
++    bit [31:0] uncut = ecc_error;
++    if (written_addr_taken && written_data_taken) cut_both_channels++;
++    else cut_one_channel++;
++    ecc_error = cleared_at(reset_edge);
++    if (uncut != ecc_error) ecc_error_others.push_back(uncut);
++  endfunction
++
++  // Keeps the expected value that a read of ECC_ERROR shows, and returns 0 when it is none of them
++  function automatic bit ecc_error_read(bit [31:0] data);
++    bit matched = data == ecc_error;
++    foreach (ecc_error_others[i]) matched |= data == ecc_error_others[i];
++    if (!matched) return 0;
++    ecc_error = data;
++    ecc_error_others.delete();
++    return 1;
++  endfunction
++
++  function automatic string ecc_error_text();
++    string text = $sformatf("%h", ecc_error);
++    foreach (ecc_error_others[i]) text = {text, $sformatf(" or %h", ecc_error_others[i])};
++    return text;
++  endfunction
++
    // MONITOR AND CHECKS
    // Runs at the sample strobe, so it sees every pin as the coming clk edge will
    always @(posedge sample) begin
-@@ -271,6 +358,10 @@
+@@ -266,11 +392,17 @@
+     if (rst_n !== 1'b1) begin
+       if (rst_sampled === 1'b1) begin
+         if (upd_take) void'(board.update(upd_data, cycle, 1));
++        core_reset_edge = cycle;
++        reset_take_edge = upd_take ? cycle : -1;
+         board.core_reset();
+         traffic.core_reset();
        end
        init_count = 0;
        core_up = 0;
 +      ecc_error = 0;
-+      ecc_error_known = 1;
++      ecc_error_others.delete();
 +      poison_edges.delete();
 +      poison_conns.delete();
      end else begin
        if (init_count < INIT_CYCLES + 1000) init_count++;
        if (sack_ready === 1'b1) core_up = 1;
-@@ -291,7 +382,10 @@
+@@ -291,7 +423,10 @@
          if (measure) measured_appends++;
        end
        if (measure && sack_valid && !sack_take) lost_cycles++;
@@ -137,7 +183,7 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
      end
  
      upd_stalled = rst_n === 1'b1 && upd_valid === 1'b1 && !upd_ready;
-@@ -312,6 +406,29 @@
+@@ -312,6 +447,32 @@
          fail($sformatf("unknown AXI output at cycle %0d", cycle));
        axi_rst_sampled = axi_rst_n;
        if (axi_rst_n === 1'b0) axi_reset_seen = 1;
@@ -145,10 +191,13 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
 +      // writes as they take effect
 +      if (s_axi_bvalid === 1'b1 && !bvalid_before) write_response(cycle - 2);
 +      if (axi_rst_n !== 1'b1) begin
-+        if ((written_addr_taken || written_data_taken) &&
-+            (!written_addr_taken || written_addr[11:2] == REG_CONTROL[11:2]) &&
-+            (!written_data_taken || (written_strb[0] && written_data[1])))
-+          ecc_error_known = 0;
++        // The channel not yet taken still shows its part of the write
++        if (!written_addr_taken) written_addr = s_axi_awaddr;
++        if (!written_data_taken) begin
++          written_data = s_axi_wdata;
++          written_strb = s_axi_wstrb;
++        end
++        if ((written_addr_taken || written_data_taken) && clearing_write()) write_cut(cycle);
 +        written_addr_taken = 0;
 +        written_data_taken = 0;
 +      end else begin
@@ -167,7 +216,7 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
      end
    end
  
-@@ -372,7 +489,10 @@
+@@ -372,7 +533,10 @@
      seg_data   = seg_data_next;
  
      // update port back-pressure
@@ -179,7 +228,7 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
        upd_ready = 1;
      end else begin
        if (ready_run == 0) begin
-@@ -384,6 +504,26 @@
+@@ -384,6 +548,26 @@
      end
    end
  
@@ -206,7 +255,7 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
    // WATCHDOG
    initial begin
      wait (cycle >= WATCHDOG_CYCLES);
-@@ -507,10 +647,12 @@
+@@ -507,10 +691,19 @@
      return names[index];
    endfunction
  
@@ -215,12 +264,19 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
    task automatic check_counters();
      for (int i = 0; i < COUNTERS; i++)
        check_reg(REG_COUNTERS + 12'(4 * i), model.counter[i], counter_name(i));
-+    if (ecc_error_known) check_reg(REG_ECC_ERROR, ecc_error, "ECC_ERROR");
-+    else $display("ECC_ERROR not checked: axi_rst_n cut short a write that may have cleared it");
++    check_ecc_error("ECC_ERROR");
++  endtask
++
++  task automatic check_ecc_error(string what);
++    logic [31:0] data;
++    string       expected = ecc_error_text();
++    axi_read(REG_ECC_ERROR, data);
++    if (!ecc_error_read(data))
++      fail($sformatf("register %03h %s reads %h, expected %s", REG_ECC_ERROR, what, data, expected));
    endtask
  
    task automatic clear_counters();
-@@ -525,6 +667,7 @@
+@@ -525,6 +718,7 @@
      do @(posedge clk); while (rst_n !== 1'b1 || axi_rst_n !== 1'b1);
      wait_core_up();
      check_reg(REG_ID, ID_VALUE, "ID");
@@ -228,15 +284,15 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
      axi_read(REG_STATUS, status);
      if (status[7:4] < 6 || status[7:4] > 8) fail($sformatf("STATUS.RANGES %0d outside 6..8", status[7:4]));
      model.ranges = int'(status[7:4]);
-@@ -1407,6 +1550,274 @@
+@@ -1407,6 +1601,274 @@
      end
    endtask
  
 +  // ECC_ERROR
 +  // Checks the bench's own expectation against the case's, then reads the register
 +  task automatic expect_ecc_error(bit [31:0] expected, string what);
-+    if (ecc_error !== expected)
-+      fail($sformatf("%s: the bench expects ECC_ERROR %h, the case %h", what, ecc_error, expected));
++    if (ecc_error !== expected || ecc_error_others.size() > 0)
++      fail($sformatf("%s: the bench expects ECC_ERROR %s, the case %h", what, ecc_error_text(), expected));
 +    check_reg(REG_ECC_ERROR, expected, what);
 +  endtask
 +
@@ -503,7 +559,7 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
    task automatic test_ecc();
      int bits[$] = '{0, 127, 128, 255, 119, 120, 239, 240};
      foreach (bits[i]) ecc_case(11'($urandom_range(0, CONNS - 1)), bits[i], 0, i % 3 == 2);
-@@ -1416,6 +1827,7 @@
+@@ -1416,6 +1878,7 @@
      ecc_idle_case(11'($urandom_range(0, CONNS - 1)), $urandom_range(0, 255), 0);
      require(board.status_seen[ST_ECC_CORRECTED] == 8 + 256 + 1, "ecc_corrected");
      require(board.status_seen[ST_ECC_UNCORRECTABLE] == 16 + 2, "ecc_uncorrectable");
@@ -511,7 +567,7 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
    endtask
  
    // RESETS
-@@ -1502,6 +1914,16 @@
+@@ -1502,6 +1965,77 @@
        end
        check_counters();
      end
@@ -525,10 +581,71 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
 +    check_reg(REG_ECC_ERROR, 0, "ECC_ERROR during initialisation");
 +    wait_core_up();
 +    expect_ecc_error(0, "after the core reset");
++
++    // core resets around a capture
++    for (int offset = 0; offset <= 2; offset++) begin
++      reset_around(offset, 0);
++      reset_around(offset, 1);
++    end
++    poison_line(idle_conn, 20);
++    send_block(traffic.block_ages(20, 0, 0));
++    wait_drain();
++    expect_ecc_error({1'b1, 20'h0, idle_conn}, "first capture after the resets");
++  endtask
++
++  // A core reset whose first edge comes offset edges after the transfer of a held poisoned update. At
++  // offset 1 the reset falls on the edge of the capture, and at offset 0 the update leaves at the
++  // reset's first edge, which does not record it. With set, ECC_ERROR already holds another connection.
++  // A read whose address transfer is at the update's edge shows the register after the capture edge,
++  // which the reset may already have cleared from offset 1 on.
++  task automatic reset_around(int offset, bit set);
++    bit [10:0]   first = 11'h2C6;
++    bit [10:0]   held = 11'h519;
++    bit [31:0]   existing = set ? {1'b1, 20'h0, first} : 0;
++    bit [31:0]   recorded = set ? {2'b11, 19'h0, first} : {1'b1, 20'h0, held};
++    bit [63:0]   blocks[$];
++    longint      transfer;
++    logic [31:0] data;
++    string       what = $sformatf("core reset %0d edges after a poisoned transfer", offset);
++
++    if (set) what = {what, ", register set"};
++    poison_line(held, 22);
++    if (set) begin
++      poison_line(first, 23);
++      send_block(traffic.block_ages(23, 0, 0));
++      wait_drain();
++    end
++    expect_ecc_error(existing, {what, ", before"});
++
++    // An idle read request taken before an axi_clk edge transfers its address at the next one
++    blocks.push_back(traffic.block_ages(22, 0, 0));
++    hold(blocks);
++    while (axi_clk) @(posedge clk);
++    transfer = cycle + 3;
++    release_length = 1;
++    release_edge = transfer;
++    fork
++      axi_read(REG_ECC_ERROR, data);
++      begin
++        while (cycle < transfer + offset - 1) @(posedge clk);
++        reset_core(8);
++      end
++    join
++    hold_updates = 0;
++    if (core_reset_edge != transfer + offset || read_address_edge != transfer ||
++        (offset == 0 ? reset_take_edge : last_poison_edge) != transfer)
++      fail($sformatf("%s: update and read address not at edge %0d, or reset not first sampled at edge %0d", what,
++                     transfer, transfer + offset));
++    if (offset == 0 ? data !== existing && data !== 0 :
++        offset == 1 ? data !== recorded && data !== 0 : data !== recorded)
++      fail($sformatf("%s: ECC_ERROR reads %h after the capture edge", what, data));
++    check_reg(REG_ECC_ERROR, 0, {what, ", during initialisation"});
++    wait_core_up();
++    expect_ecc_error(0, what);
    endtask
  
    // One AXI access with axi_rst_n asserted a number of clk cycles after it starts
-@@ -1583,6 +2005,19 @@
+@@ -1583,6 +2117,60 @@
          background_on = 0;
        end
      join
@@ -543,12 +660,53 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
 +    expect_ecc_error({1'b1, 20'h0, 11'h7FF}, "after axi_rst_n, phase 0");
 +    reset_axi(1);
 +    expect_ecc_error({1'b1, 20'h0, 11'h7FF}, "after axi_rst_n, phase 1");
++
++    // clearing writes cut short, from before the first transfer to after the response
++    for (int late = 0; late < 2; late++)
++      for (int offset = 0; offset < 10; offset++) clear_cut_short(11'h7FF, 21, offset, late);
++    require(cut_one_channel > 0 && cut_both_channels > 0, "clears cut short after one and after both transfers");
 +    send_seg(traffic.open_conn(11'h7FF, traffic.sent[11'h7FF]));
 +    wait_drain();
++  endtask
++
++  // A clearing write that axi_rst_n may cut short while ECC_ERROR holds conn, whose line is poisoned.
++  // With late set the write data waits two axi_clk cycles, so the address is taken alone first.
++  task automatic clear_cut_short(bit [10:0] conn, bit [7:0] path, int offset, bit late);
++    bit [31:0]  kept = {1'b1, 20'h0, conn};
++    string      what = $sformatf("clear with axi_rst_n %0d cycles after it starts", offset);
++    int         one_before = cut_one_channel;
++    int         both_before = cut_both_channels;
++    logic [1:0] resp;
++    bit         aborted;
++
++    if (late) what = {what, ", data late"};
++    fork
++      u_axi.write(REG_CONTROL, CLEAR_ECC_ERROR, 4'hF, resp, aborted, 0, late ? 2 : 0, offset % 3);
++      begin
++        wait_cycles(offset);
++        reset_axi(offset % 2);
++      end
++    join
++    if (!aborted && resp !== OKAY) fail($sformatf("%s: response %b", what, resp));
++    check_reset_values();
++    check_ecc_error(what);
++    if (ecc_error != kept && ecc_error != 0)
++      fail($sformatf("%s: ECC_ERROR %h, neither kept nor cleared", what, ecc_error));
++    if (cut_both_channels != both_before || cut_one_channel != one_before) begin
++      string transfers = cut_both_channels != both_before ? "both transfers" : "one transfer";
++      string outcome = ecc_error == kept ? "kept" : "cleared";
++      $display("%s: cut short after %s, ECC_ERROR %s", what, transfers, outcome);
++    end
++
++    if (ecc_error != kept) begin
++      send_block(traffic.block_ages(path, 0, 0));
++      wait_drain();
++      expect_ecc_error(kept, {what, ", captured again"});
++    end
    endtask
  
    task automatic test_reset_both();
-@@ -1664,7 +2099,7 @@
+@@ -1664,7 +2252,7 @@
      logic [31:0] data;
      bit [7:0]    paths[$] = '{3, 4, 5, 6};
      bit [10:0]   conns[$];
@@ -557,7 +715,7 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
  
      // reset values
      check_reset_values();
-@@ -1675,7 +2110,8 @@
+@@ -1675,7 +2263,8 @@
      check_reg(12'h003, ID_VALUE, "ID at 0x003");
      axi_write(12'h00E, 32'h0000_0400);
      check_reg(REG_ECC_INJECT, 32'h0000_0400, "written at 0x00E");
@@ -567,7 +725,7 @@ diff -ruN a/tb/srm_tb.sv b/tb/srm_tb.sv
      axi_write(REG_ECC_INJECT, 0);
  
      // ECC_INJECT fields and byte strobes, unarmed
-@@ -1704,6 +2140,9 @@
+@@ -1704,6 +2293,9 @@
      // read-only registers ignore writes
      axi_write(REG_ID, 0);
      axi_write(REG_STATUS, 32'hFFFF_FFFF);
