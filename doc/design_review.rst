@@ -14,7 +14,8 @@ faults that our own checks across the hierarchy found in A0, RV1 to RV6
 come from a reading of the repository after the first sign-off, RV7 and
 RV8 from a reading of release 1.0, and RV9 to RV11 from a reading of release
 1.1. D1 to D4 come from a reading of the plan for stepping D0 (the
-``ECC_ERROR`` change and spare gates) before its first script.
+``ECC_ERROR`` change and spare gates) before its first script. The rows of
+stepping D1 and of release 1.2 are in section Stepping D1.
 
 Short names in the last column (workload, append and so on) are runs of the
 top testbench ``srm_tb``. The other entries are runs of the flow, of sign-off,
@@ -356,3 +357,83 @@ of the four-state simulation or of the Murphi models (``make model``).
      - serious
      - D0's spares are gates only (plan, D0 ECO).
      - sign-off ``constrained`` at every D0 level, run D1
+
+Stepping D1
+===========
+
+Rows MR1 to MR3 come from a review of the plan for stepping D1, the
+metal-only change on the routed D0 top that makes ``STATUS[2]`` read
+``ECC_ERROR.valid``. Rows RV12 to RV14 come from a reading of release 1.2.
+D1's ECO run is named X1, because run D1 is D0's ECO, and the release run of
+release 1.3 is V4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - MR1
+     - If D1's patches went into the copy that D0 is built from, D0's bench
+       would read ``ID`` 0x5352_4D03 where it expects 0x5352_4D02,
+       ``srm_top_d0`` would be proved against D1's RTL, and a rebuilt D0
+       top could differ from release 1.2's.
+     - serious
+     - Make writes two patched copies. D0's holds D0's patches alone and is
+       the one that the D0 configurations and D0's CI groups name. D1's
+       holds D0's patches and then D1's, and only ``srm_top_d1`` names it.
+       D1's bench cases are in D1's bench patch alone.
+     - CI's D0 and D1 function groups; release run V4 (``srm_top_d0``
+       ``equiv`` and ``rtl``, D0 DEFs equal release 1.2's); the D1 group
+       and V4 not run yet
+   * - MR2
+     - A term added behind the read-data registers, or one not qualified by
+       their load, would change a ``STATUS`` response that a low
+       ``s_axi_rready`` holds as soon as ``valid`` sets.
+     - serious
+     - The term joins where the read mux's output meets the registers' load
+       logic, through a spare NOR2 that qualifies the decode of word 2 with
+       the load. The hold and the reset stay in front of the registers.
+     - D1 bench case "held STATUS response" (axi run); ``srm_top_d1``
+       ``equiv`` and ``rtl`` in run X1 (neither run yet)
+   * - MR3
+     - A capture one core edge before a clear's edge is erased, because
+       D0's clear acts at the second core edge of the write (the
+       ``s_axi_bvalid`` edge). A poll of ``STATUS.ecc_error`` then shows no
+       report for that update.
+     - none
+     - No change. This is D0's specified behaviour (Derwent-SRM interface,
+       section Registers and core traffic). The line stays poisoned and
+       reports again on its connection's next range.
+     - D0 bench ``clear_around`` cases at -2 to +2, and D1's ``STATUS[2]``
+       cases at the same offsets (D1's not run yet)
+   * - RV12
+     - Release 1.2's README ran to about 15,000 characters, with a
+       paragraph for every release and stepping in its status section.
+     - minor
+     - The README keeps the steppings, the current release's status, one
+       table of targets and the known weaknesses, and points to the run
+       records for the rest.
+     - README shortened to under 8,000 characters
+   * - RV13
+     - Release 1.2's whole clean run was made at e719481, one commit before
+       the tag at 2e0e6a5. At the tag only the top's D0 sign-off, D0's own
+       checks and the hand-off ran again.
+     - minor
+     - The release run of release 1.3 is made from a clean clone at the
+       tagged commit itself.
+     - release 1.3 run V4 at the tagged commit (not run yet)
+   * - RV14
+     - The D0 bench left two cases undirected. No case aimed a core reset
+       at the edge of a capture, and after a clearing write that
+       ``axi_rst_n`` cut short the bench skipped its ``ECC_ERROR`` check.
+     - moderate
+     - The D0 bench patch aims a core reset at a capture edge. After a
+       cut-short clear it accepts ``ECC_ERROR`` only as if the clear acted
+       or as if the write was never made, the two outcomes that the
+       specification allows (Derwent-SRM interface, section Resets).
+     - D0 bench patch: core reset at a capture edge, cut-short clear
+       checked (not run yet)

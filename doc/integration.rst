@@ -4,20 +4,21 @@ Derwent-SRM integration notes
 
 Derwent-SRM is placed once per 400G port, between the ACK parser, the transmit
 pipeline and the transmit scheduler. It is delivered as a hard block of
-370 x 200 um in four steppings, A0 at 820 MHz, B0 at 850 MHz, and C0 and D0 at
-925 MHz, with the same outline, pins, clock tree and port budgets as shares of
-the period. Each faster stepping is built by timing ECO rounds on the routed
-A0 layout. B0's round found no failing path and changed nothing, so B0's
+370 x 200 um in five steppings, A0 at 820 MHz, B0 at 850 MHz, and C0, D0 and
+D1 at 925 MHz, with the same outline, pins, clock tree and port budgets as
+shares of the period. Each faster stepping is built by timing ECO rounds on
+the routed A0 layout. B0's round found no failing path and changed nothing, so B0's
 layout is A0's. C0 changes logic cells only: 226 cells of each lane swapped to
 another threshold voltage, and in translation 19 cells resized or swapped and
 one load of a buffer tree moved to an earlier buffer. The top's own logic is
 A0's in A0 to C0, so any stepping can be placed in the same floorplan. D0 is
 built by ECO on the routed C0 layouts and adds the ``ECC_ERROR`` register
 (see Register map by stepping) and spare gates at every level (see Spare
-gates); its pins and outline are C0's.
-Its ports, word formats and registers are
-specified in Derwent-SRM interface, and its internal structure in Derwent-SRM
-plan.
+gates); its pins and outline are C0's. D1 changes metal and vias alone on the
+routed D0 top, rewiring D0's spare gates so that ``STATUS[2]`` reads
+``ECC_ERROR.valid``. It keeps D0's outline, pins, clocks, port budgets and
+partitions. The block's ports, word formats and registers are specified in
+Derwent-SRM interface, and its internal structure in Derwent-SRM plan.
 
 Pins and outline
 ================
@@ -61,7 +62,7 @@ Clocks
    * - clock
      - A0 period (ns)
      - B0 period (ns)
-     - C0 and D0 period (ns)
+     - C0, D0 and D1 period (ns)
      - shift period (ns)
    * - ``clk``
      - 1.2195
@@ -131,7 +132,7 @@ registers share cancels. Sign-off holds every register on a port path within
      - budget
      - A0 (ps)
      - B0 (ps)
-     - C0 (ps)
+     - C0 to D1 (ps)
    * - ``upd_*`` in and out
      - 65%
      - 792.7
@@ -182,10 +183,10 @@ scheduler asserts ``upd_ready`` only in a cycle in which it takes the update,
 and it may compute ``upd_ready`` from ``upd_valid`` and ``upd_data`` within
 that cycle (Derwent-SRM interface, section Update port).
 
-The scheduler shares the block's clock, so with C0 or D0 it runs at 925 MHz as
-well, and the update port leaves it 702.7 ps of the 1081.1 ps period. D0 adds
-no load to ``upd_ready``: its poisoned-line report takes the transfer from the
-counters' event register.
+The scheduler shares the block's clock, so with C0, D0 or D1 it runs at
+925 MHz as well, and the update port leaves it 702.7 ps of the 1081.1 ps
+period. D0 adds no load to ``upd_ready``: its poisoned-line report takes the
+transfer from the counters' event register.
 
 Register map by stepping
 ========================
@@ -208,12 +209,19 @@ tells the steppings apart by ``ID``:
      - 0x5352_4D02
      - as C0, with ``CONTROL.clear_ecc_error`` (bit 1) and ``ECC_ERROR`` at
        0x010 (read-only: [10:0] ``conn``, [30] ``other``, [31] ``valid``)
+   * - D1
+     - 0x5352_4D03
+     - as D0, with ``STATUS.ecc_error`` (bit 2), which reads
+       ``ECC_ERROR.valid``; bit 2 reads 0 in the earlier steppings
 
 ``ECC_ERROR`` holds the connection of the first update with
 ``ecc_uncorrectable`` that leaves after core reset or the last clear, so that
 firmware can reopen that connection without the scheduler. An update that
 ``upd_ready`` held back may leave after the reopen and the clear and report
 the connection again (Derwent-SRM interface, section Poisoned-line report).
+With D1, firmware can poll ``STATUS`` alone and read ``ECC_ERROR`` only when
+``ecc_error`` is set. Both bits come from one flop and follow the same read
+timing (Derwent-SRM interface, section Registers and core traffic).
 
 Spare gates
 ===========
@@ -225,6 +233,44 @@ inputs tied low and outputs open. The lane has 28 groups, translation 30 and
 the top 28, about 1.5% of each level's instances, spread over the standard-cell
 rows. There are no spare flops. The spares' places are listed in each level's
 ``reports/spares.txt`` of the build.
+
+D1 uses three spares of the top, all in group ``spare_g18`` at x 166.0 um,
+y 180.4 um, the group nearest the read-data register of bit 2. Its NAND2
+decodes a read of word 2 (active low), its NOR2 qualifies that decode with the
+read-data load, and its AO22 adds ``ECC_ERROR.valid`` to bit 2's next state.
+The new ``ID`` differs from D0's in bit 0 alone, and that bit needs no spare.
+D0's gate that cleared bit 0 for a read of ``ID`` has the clearing input of
+its second product joined to that product's other input, so C0's read-mux
+value, with bit 0 set, passes. The NAND that drove the clearing input
+stays in place with no load. The partitions' spares are not touched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - spares
+     - lane (each)
+     - translation
+     - top
+   * - groups
+     - 28
+     - 30
+     - 28
+   * - cells in D0
+     - 196
+     - 210
+     - 196
+   * - used by D1
+     - 0
+     - 0
+     - 3 (NAND2, NOR2, AO22)
+   * - left after D1
+     - 196
+     - 210
+     - 193
+
+The top's 193 cells left are 27 NAND2, 27 NOR2, 28 AOI21, 27 AO22, 28
+inverters, 28 buffers and 28 TIELO cells.
 
 Transmit side
 =============
@@ -302,7 +348,8 @@ registers' mean clock latency, from which the top's tree clocks the
 partition's pin. The views of each stepping come from that stepping's
 routed partitions. C0's and D0's views are written from the parasitics of the
 partitions' own sign-off runs, so that the top times each partition as its
-sign-off did. Flat timing of the whole block (all levels' netlists and
+sign-off did. D1 has no partition layouts of its own, and its top is timed
+with D0's views. Flat timing of the whole block (all levels' netlists and
 parasitics) agrees with the top's sign-off on the views and is run with
 every release.
 
@@ -312,7 +359,8 @@ Hand-off views
 Each stepping is handed over with the views below, for every level
 (``srm_top``, ``srm_xlate`` and ``srm_lane``). ``make handoff`` builds them
 from the routed databases into one folder per stepping, with a manifest that
-names each file.
+names each file. D1's folder holds the top alone, since its partitions are
+D0's and are taken from D0's folder.
 
 .. list-table::
    :header-rows: 1

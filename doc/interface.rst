@@ -12,8 +12,10 @@ and sends the transmit scheduler one update per range.
 Steppings A0, B0 and C0 share one function. Stepping D0 adds the
 ``ECC_ERROR`` register, the ``clear_ecc_error`` bit of ``CONTROL`` and a new
 ``ID`` value, so that NIC firmware can learn which connection holds a
-poisoned line and reopen it without the scheduler's help. Where this document
-gives no stepping, a statement holds for all four.
+poisoned line and reopen it without the scheduler's help. Stepping D1 adds
+``STATUS.ecc_error`` and a new ``ID`` value, so that one poll of ``STATUS``
+shows a poisoned-line report. Where this document gives no stepping, a
+statement holds for all five. A feature marked D0 is also in D1.
 
 Conventions
 ===========
@@ -576,7 +578,8 @@ transferred update with ``ecc_uncorrectable`` for another connection sets
 ``other``, and ``conn`` keeps the first connection. One for the same
 connection changes nothing. Firmware reads the register, reopens ``conn``
 (and, when ``other`` is set, finds the other poisoned lines by its own means),
-then writes ``CONTROL.clear_ecc_error``.
+then writes ``CONTROL.clear_ecc_error``. In D1, firmware can poll
+``STATUS`` alone and read ``ECC_ERROR`` when ``STATUS.ecc_error`` is set.
 
 An update with ``ecc_uncorrectable`` that ``upd_ready`` held back is
 transferred, and reported, only when the scheduler takes it. Such an update
@@ -635,6 +638,11 @@ Registers and core traffic
   is kept: the register then holds its connection with ``valid`` set and
   ``other`` clear. An update that shows before it is cleared, one after it is
   recorded as the first.
+* ``STATUS.ecc_error`` (D1) reads the same flop as ``ECC_ERROR.valid``, so a
+  ``STATUS`` read returns the ``valid`` that an ``ECC_ERROR`` read with its
+  address transfer at the same edge would return. A response that a low
+  ``s_axi_rready`` holds keeps the value it was loaded with, even when
+  ``valid`` sets meanwhile.
 * A counter is incremented at a fixed number of ``clk`` edges after the
   transfer edge of its event. The delay is one edge for ``SACK_BLOCKS``,
   ``APPEND_WORDS``, ``UPDATES`` and the status counters (``DUPLICATE`` to
@@ -664,10 +672,10 @@ Registers
 Registers are 32 bits wide in the ``axi_clk`` domain, apart from the
 counters and ``ECC_ERROR``, which the core domain keeps and the AXI port
 reads. Addresses are byte addresses, and address bits [1:0] are ignored.
-Bits not listed read 0 and ignore writes. The map is stepping D0's. A0, B0
-and C0 have neither ``ECC_ERROR`` nor ``CONTROL.clear_ecc_error``: there
-0x010 is an unlisted address, and ``CONTROL`` bit 1 reads 0 and ignores
-writes.
+Bits not listed read 0 and ignore writes. The map is stepping D1's. In A0
+to D0, ``STATUS`` bit 2 reads 0. A0, B0 and C0 have neither ``ECC_ERROR`` nor
+``CONTROL.clear_ecc_error``: there 0x010 is an unlisted address, and
+``CONTROL`` bit 1 reads 0 and ignores writes.
 
 .. list-table::
    :header-rows: 1
@@ -681,8 +689,8 @@ writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5352_4D02
-     - identification; 0x5352_4D01 in A0, B0 and C0
+     - 0x5352_4D03
+     - identification; 0x5352_4D02 in D0, 0x5352_4D01 in A0, B0 and C0
    * - 0x004
      - ``CONTROL``
      - RW
@@ -694,7 +702,8 @@ writes.
      - RO
      -
      - [0] ``init_done`` (core out of reset and initialised), [1]
-       ``inj_armed`` (the same as ``ECC_INJECT.arm``), [7:4] ``RANGES`` (R)
+       ``inj_armed`` (the same as ``ECC_INJECT.arm``), [2] ``ecc_error``
+       (D1), the same as ``ECC_ERROR.valid``, [7:4] ``RANGES`` (R)
    * - 0x00C
      - ``ECC_INJECT``
      - RW
@@ -881,7 +890,13 @@ takes no SACK block, append-port word or AXI request at that edge, although
 ready was high. On the update port, an update offered at that edge is
 transferred as usual when ``upd_ready`` is high. It reports a merge made
 before the reset, whose line the reset then clears. It is neither counted
-nor, in D0, recorded in ``ECC_ERROR``.
+nor, from D0 on, recorded in ``ECC_ERROR``.
+
+A write of ``CONTROL.clear_ecc_error`` that ``axi_rst_n`` cuts short leaves
+``ECC_ERROR`` exactly as if the clear had acted or as if the write had never
+been made. Either outcome is allowed, because the clear acts at the ``clk``
+edge at which the write's ``s_axi_bvalid`` would rise, and a reset around
+that edge may take effect before or after it.
 
 An injection that was stored just before a core reset is erased with its line.
 ``arm`` may then read 0 or 1, and when it reads 1 the injection is made again

@@ -335,6 +335,17 @@ netlists were not kept have no size figure.
      - 0
      - as D1
      - as D1
+   * - X1
+     - ``srm_top``
+     - D1: metal-only patch of D0's top with three spares, held route, whole sign-off with D0's bench
+       (function group failing as it must), then every check but drc and lvs with D1's bench, recorded
+     - +29.1 at 1081.1
+     - 0
+     - +7.8 FF
+     - 0
+     - 0
+     - 9,397 (D1 RTL)
+     - 13,630
 
 R1 to R3 and R7 rows give the flow's own routed timing; R4, R6 and A0 setup
 at 1219.5 ps and hold come from the whole sign-off runs, setup at 1176.5 ps
@@ -350,6 +361,7 @@ the three steppings with the release bars),
 ``m1_lane_mutants.rst`` (the proofs of the lane's surviving mutants, no
 layout), ``d1_d0_eco.rst`` (the D0 stepping; WNS at the C0 period only),
 ``v3_release.rst`` (the release run of release 1.2, every configuration of the
-four steppings with the release bars).
+four steppings with the release bars), ``x1_d1_metal_eco.rst`` (the D1
+stepping; its name keeps it apart from run D1, which built D0).
 ``signoff.csv`` holds the figures of the whole runs, written by
 ``signoff run --record``.

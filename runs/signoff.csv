@@ -135,6 +135,23 @@ srm_top_d0,setup_slack_ns,0.02911
 srm_top_d0,synth_cells,9414
 srm_top_d0,timed_endpoints,19636
 srm_top_d0,wire_length_um,152252
+srm_top_d1,bench_cycles,6971
+srm_top_d1,bench_idle_latency_cycles,15
+srm_top_d1,bench_sack_lost_cycles,0
+srm_top_d1,bench_stream_end_ns,7361
+srm_top_d1,bench_stream_start_ns,1957
+srm_top_d1,cell_area_um2,2541.8
+srm_top_d1,core_area_um2,72690.8
+srm_top_d1,die_area_um2,74000
+srm_top_d1,excepted_endpoints,0
+srm_top_d1,exceptions,2
+srm_top_d1,hold_slack_ns,0.007827
+srm_top_d1,period_ns,1.0811
+srm_top_d1,power_mw,142.581
+srm_top_d1,setup_slack_ns,0.029097
+srm_top_d1,synth_cells,9397
+srm_top_d1,timed_endpoints,19636
+srm_top_d1,wire_length_um,152358
 srm_xlate,bench_cycles,6947
 srm_xlate,bench_idle_latency_cycles,15
 srm_xlate,bench_sack_lost_cycles,0
