@@ -305,7 +305,7 @@ own_checks_b0:
 	  if [ -n "$$failed" ]; then echo "B0 own checks failed:$$failed" >&2; exit 1; fi
 
 # C0: flat timing at its period, clock arrival and the IR-drop sums (also scaled to 925 MHz) on the C0 sign-off
-# runs, each level's SLVT share, instance changes and clock wiring against A0, and release 1.1's DEFs. The
+# runs, each level's SLVT share, instance changes and clock wiring against A0. The
 # instance changes read pin directions from the kit's LEFs and, at the top, from the partitions' A0 views.
 C0_FINAL_DEF = build/$(1)_c0/r$(C0_ROUNDS_$(1))/4_final.def
 OWN_RUNS_C0 = srm_top=build/signoff/srm_top_c0 srm_xlate=build/signoff/srm_xlate_c0_r$(C0_ROUNDS_srm_xlate) \
@@ -322,7 +322,6 @@ own_checks_c0:
 	      || failed="$$failed own_instance_diff/$(level)"; \
 	    scripts/clock_wiring build/$(level)/12_final.def $(call C0_FINAL_DEF,$(level)) \
 	      || failed="$$failed own_clock_wiring/$(level)";) \
-	  $(MAKE) --no-print-directory own_released_defs || failed="$$failed own_released_defs"; \
 	  if [ -n "$$failed" ]; then echo "C0 own checks failed:$$failed" >&2; exit 1; fi
 
 # The A0 layouts timed flat at the B0 period as well, which shows what the B0 rounds start from
@@ -622,7 +621,8 @@ handoff_level: views
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITION_CORES ?= 6
 # The C0 top's sign-off runs beside D0's partitions and then beside D0's top, each on fewer cores. D1's top,
-# which starts from the D0 top's sign-off run, runs beside D0's own checks.
+# which starts from the D0 top's sign-off run, runs beside D0's own checks. The rebuilt DEFs are compared with
+# the released ones once D0's top is built.
 SIGNOFF_OVERLAP_CORES ?= 6
 signoff_run = signoff run signoff/$(1).toml $(3) -j $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
 signoff_stepping = \
@@ -661,6 +661,7 @@ signoff:
 	  $(MAKE) --no-print-directory own_checks_c0 || failed="$$failed own_checks_c0"; \
 	  wait $$d0_top || failed="$$failed srm_top_d0"; \
 	  grep "^SIGNOFF" build/signoff/d0_srm_top.log || true; \
+	  $(MAKE) --no-print-directory own_released_defs || failed="$$failed own_released_defs"; \
 	  $(RUN_LEVEL) LEVEL=srm_top d0_timing || failed="$$failed d0_timing/srm_top"; \
 	  $(RUN_LEVEL) LEVEL=srm_top d1_top > build/signoff/d1_srm_top.log 2>&1 & d1_top=$$!; \
 	  $(MAKE) --no-print-directory own_checks_d0 || failed="$$failed own_checks_d0"; \
