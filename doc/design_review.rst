@@ -69,7 +69,7 @@ of the four-state simulation or of the Murphi models (``make model``).
        counted against the 4% ECO limit.
      - placement timing at 1.1765 ns (run P1, +28.8 ps at the partitions and
        +3.4 ps at the top), then routed A0 timing at 1.1765 ns with the cell
-       count (not run yet)
+       count (run E1: no failing path at any level, 0 cells to change)
    * - DR5
      - A double error that flipped ``cum_seq`` bit 20 was merged,
        re-encoded and written back clean. The scheduler got a ``cum_seq``
@@ -387,8 +387,7 @@ release 1.3 is V4.
        holds D0's patches and then D1's, and only ``srm_top_d1`` names it.
        D1's bench cases are in D1's bench patch alone.
      - CI's D0 and D1 function groups; release run V4 (``srm_top_d0``
-       ``equiv`` and ``rtl``, D0 DEFs equal release 1.2's); the D1 group
-       and V4 not run yet
+       ``equiv`` and ``rtl``, D0 DEFs equal release 1.2's)
    * - MR2
      - A term added behind the read-data registers, or one not qualified by
        their load, would change a ``STATUS`` response that a low
@@ -397,8 +396,8 @@ release 1.3 is V4.
      - The term joins where the read mux's output meets the registers' load
        logic, through a spare NOR2 that qualifies the decode of word 2 with
        the load. The hold and the reset stay in front of the registers.
-     - D1 bench case "held STATUS response" (axi run); ``srm_top_d1``
-       ``equiv`` and ``rtl`` in run X1 (neither run yet)
+     - D1 bench cases "held STATUS read, capture" and "held STATUS read,
+       clear" (ecc run); ``srm_top_d1`` ``equiv`` and ``rtl`` in run X1
    * - MR3
      - A capture one core edge before a clear's edge is erased, because
        D0's clear acts at the second core edge of the write (the
@@ -409,7 +408,7 @@ release 1.3 is V4.
        section Registers and core traffic). The line stays poisoned and
        reports again on its connection's next range.
      - D0 bench ``clear_around`` cases at -2 to +2, and D1's ``STATUS[2]``
-       cases at the same offsets (D1's not run yet)
+       cases at the same offsets (ecc run)
    * - RV12
      - Release 1.2's README ran to about 15,000 characters, with a
        paragraph for every release and stepping in its status section.
@@ -425,7 +424,7 @@ release 1.3 is V4.
      - minor
      - The release run of release 1.3 is made from a clean clone at the
        tagged commit itself.
-     - release 1.3 run V4 at the tagged commit (not run yet)
+     - release 1.3 run V4 from a clean clone of 0cd9b7c (no record yet)
    * - RV14
      - The D0 bench left two cases undirected. No case aimed a core reset
        at the edge of a capture, and after a clearing write that
@@ -435,5 +434,5 @@ release 1.3 is V4.
        cut-short clear it accepts ``ECC_ERROR`` only as if the clear acted
        or as if the write was never made, the two outcomes that the
        specification allows (Derwent-SRM interface, section Resets).
-     - D0 bench patch: core reset at a capture edge, cut-short clear
-       checked (not run yet)
+     - D0 bench patch: ``reset_around`` (reset_core run) and
+       ``clear_cut_short`` (reset_axi run), in D0's and D1's benches

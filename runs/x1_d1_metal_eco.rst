@@ -118,6 +118,45 @@ only differences between the two reports are two stages 0.1 ps apart:
 Hold at FF fell by 0.1 ps on ``g_lane[1].u_queue.g_entry[3].word[47]/SI``,
 a path that the patch does not touch; the clock wiring is D0's.
 
+Bench
+-----
+
+D0's bench patch gained two cases that both benches run. ``reset_around``
+(reset_core run) lets a held poisoned update transfer at edge E and samples
+``rst_n`` low first at E, E+1 or E+2, with ``ECC_ERROR`` empty and already
+set. ``clear_cut_short`` (reset_axi run) cuts a clearing write short 0 to 9
+cycles in, with the data on time or two ``axi_clk`` cycles late, and accepts
+``ECC_ERROR`` only as cleared or as untouched, going on from the one read. In
+every such run the clear acted exactly when both of the write's transfers
+were taken at edges that sampled ``axi_rst_n`` high (4 of 4), and never when
+the reset came at or before the later transfer (4 of 4): the slave drops an
+untaken transfer, and the core takes the clear from the slave's registers at
+the edge at which ``s_axi_bvalid`` would rise. The specification allows
+either outcome; its sentence of reason does not describe this mechanism.
+
+D1's bench patch expects ``ID`` 0x5352_4D03, reads ``STATUS`` before every
+expected ``ECC_ERROR`` (captures, clears, ``clear_around`` at -2 to +2,
+resets) and requires ``STATUS[2]`` to equal the following read's bit 31,
+compares every ``STATUS`` bit wherever the bench reads it, and adds
+``status_cases`` (ecc run): the read timing of ``STATUS[2]`` against a
+transfer at and one edge after the read's address edge, reads beside a clear,
+and a response held by ``s_axi_rready`` low for six ``axi_clk`` cycles while
+a capture sets ``valid`` and while a clear drops it. Both benches pass
+(16 of 16 items each); the twelve runs take 1.2 and 1.4 s, the longest 21,735
+cycles.
+
+The sign-off's mutant draw placed no mutant in the new ``STATUS[2]`` or
+``ID`` terms. Mutants made by hand on copies of the RTL were all caught:
+``STATUS[2]`` taken from ``other``, moved to bit 3, stuck at 0 or 1, ORed with
+``inject_arm`` or registered on ``axi_clk`` (this one only by the read-timing
+case), ``ID`` at D0's value, a slave that reloads ``s_axi_rdata`` while the
+response waits, a capture that wins over the core reset, and a cut-short clear
+that leaves ``conn``. One more (``STATUS[2]`` inverted) was not run: its
+compile was stopped after 14 minutes. Weaknesses: D0's bench reads
+``STATUS[2]`` as 0 only while ``valid`` is clear, a reset-against-capture
+priority error shows only at offset 0, and D1's mixed run follows another
+random path than D0's because the extra reads shift the draws.
+
 Sign-off
 --------
 

@@ -1,10 +1,9 @@
 # Derwent-SRM
 
 Derwent-SRM is the SACK range merger of a 400G transport NIC's transmit path.
-It takes SACK blocks in path sequence space, translates each into one or two
-ranges of connection sequence space through per-path rings of sent segments,
-merges every range into the acknowledgement state of its connection and sends
-the transmit scheduler one update per range. It is implemented in ASAP7 as a
+It translates SACK blocks from path to connection sequence space, merges each
+range into its connection's acknowledgement state and sends the transmit
+scheduler one update per range. It is implemented in ASAP7 as a
 top level (`srm_top`), a translation partition (`srm_xlate`) and a merge lane
 partition (`srm_lane`) placed four times, with 25 SRAM macros.
 
@@ -41,7 +40,9 @@ Not signed off:
   a round ("frozen.start is the final layout itself", for B0 also with
   signoff 1.6d). `signoff/pending` lists this on `tool:` rows. Every other
   check passes, and the instance diff and the equivalence proof stand in.
-- D1 (run X1) until release 1.3's run, V4, has signed it off.
+- D1 (run X1): each check passed in one of X1's two runs, but no single
+  run has passed them all. Release 1.3's whole run, V4 at commit 0cd9b7c,
+  has no record yet.
 
 Releases 1.0 (c8c04cb) and 1.1 (66bfbc5) are runs V1 and V2. Every run is
 listed in [runs/index.rst](runs/index.rst).
@@ -78,31 +79,28 @@ typical only (10% derate) and power uses the specification's figure per macro.
 - Lane mutants 21, 24, 90 and 98 survive the lane's bench (Derwent-SRM plan,
   Lane mutants). Run M1 proves 24, 90 and 98 under an unproved window
   property and leaves 21 undecided, so `make mutant_proofs` fails.
-- Hold at FF is thin at every level, +7.9 to +9.8 ps.
+- Hold at FF is thin at every level, +7.8 to +9.8 ps.
 - C0 and D0 setup is thin at the partitions and flat. Their views come from
   sign-off parasitics, which the flow's extraction reads 6 to 12 ps slower.
 - D0's patch costs the top 25.8 ps of setup by coupling onto the output
-  stage's slowest path.
-- The lane's C0 round 1 and translation's round 2 were set aside and remain
-  as records only.
-- The partitions' D0 frozen tables omit `except = ["spare_*"]`, since the
-  sign-off fails an entry that matches no change.
-- Release 1.2's whole clean run was made at e719481, one commit before the
-  tag. At the tag only the top's D0 sign-off, D0's own checks and the
-  hand-off ran again.
-- DRC samples windows at the top. The kit has no LVS deck, so the metal is
-  traced to the cells' pins only.
-- The Murphi lane model leaves out single-bit errors, appends and the merge
-  arithmetic.
-- The own checks across the hierarchy and the IR-drop sum run in
-  `make signoff`, not in CI.
+  stage's slowest path. D1 leaves that path as D0 had it.
+- The sign-off's mutant draw missed D1's new logic; hand-made mutants were
+  caught (run X1). D0's bench reads `STATUS[2]` as 0 only while `valid` is 0.
+- The specification's reason for a clear cut short by `axi_rst_n` is loose
+  (run X1 gives the mechanism).
+- The partitions' D0 frozen tables omit `except = ["spare_*"]`, which the
+  sign-off fails when it matches no change.
+- Release 1.2's whole run was made one commit before its tag (run V3).
+- DRC samples windows at the top, and the kit has no LVS deck.
+- The Murphi lane model omits single-bit errors, appends and merge sums.
+- The own checks across the hierarchy run in `make signoff`, not in CI.
 
 ## Tools
 
 The project needs the machine's `signoff` command, its sign-off. Only
 `SIGNOFF PASS` signs a level off. Synthesis, place and route, simulation and
-equivalence checking run through the tools that
-[tools/README.rst](tools/README.rst) lists with their versions. Verilator,
+equivalence checking run through the tools listed in
+[tools/README.rst](tools/README.rst). Verilator,
 OpenROAD (pictures), KLayout (GDS) and rumur (Murphi) are used as installed.
 The specification and plan are in `doc/`.
 
