@@ -424,7 +424,8 @@ release 1.3 is V4.
      - minor
      - The release run of release 1.3 is made from a clean clone at the
        tagged commit itself.
-     - release 1.3 run V4 from a clean clone of 0cd9b7c (no record yet)
+     - release 1.3 run V4 from a clean clone of 0cd9b7c, the commit tagged
+       v1.3
    * - RV14
      - The D0 bench left two cases undirected. No case aimed a core reset
        at the edge of a capture, and after a clearing write that

@@ -346,6 +346,17 @@ netlists were not kept have no size figure.
      - 0
      - 9,397 (D1 RTL)
      - 13,630
+   * - V4
+     - all
+     - release 1.3: clean clone of 0cd9b7c, make signoff with the release bars, 2 h 41 min, after a first
+       run stopped on a full disk
+     - as X1, D1 and C1
+     -
+     -
+     - 0
+     - 0
+     - as X1
+     - as X1
 
 R1 to R3 and R7 rows give the flow's own routed timing; R4, R6 and A0 setup
 at 1219.5 ps and hold come from the whole sign-off runs, setup at 1176.5 ps
@@ -362,6 +373,8 @@ the three steppings with the release bars),
 layout), ``d1_d0_eco.rst`` (the D0 stepping; WNS at the C0 period only),
 ``v3_release.rst`` (the release run of release 1.2, every configuration of the
 four steppings with the release bars), ``x1_d1_metal_eco.rst`` (the D1
-stepping; its name keeps it apart from run D1, which built D0).
+stepping; its name keeps it apart from run D1, which built D0),
+``v4_release.rst`` (the release run of release 1.3, every configuration of the
+five steppings with the release bars).
 ``signoff.csv`` holds the figures of the whole runs, written by
 ``signoff run --record``.

@@ -22,16 +22,17 @@ copies of the frozen files. D1 has only a top configuration, `srm_top_d1`.
 
 ## Status
 
-The current release is 1.2, commit 2e0e6a5 (tag v1.2), recorded as run V3
-([runs/v3_release.rst](runs/v3_release.rst)). In that run `make signoff` ran
-with the release bars, every own check passed, and the A0, B0 and C0 DEFs
-equal release 1.1's byte for byte.
+The current release is 1.3, commit 0cd9b7c (tag v1.3), recorded as run V4
+([runs/v4_release.rst](runs/v4_release.rst)): one whole `make signoff` with
+the release bars from a clean clone of that commit. The A0 to D0 DEFs equal
+release 1.2's byte for byte, and D1's equals run X1's.
 
 Signed off, with SIGNOFF PASS under the release bars:
 
 - A0 at all three levels
 - C0's lane and translation
 - D0 at all three levels
+- D1 (the top; its partitions are D0's)
 
 Not signed off:
 
@@ -40,11 +41,8 @@ Not signed off:
   a round ("frozen.start is the final layout itself", for B0 also with
   signoff 1.6d). `signoff/pending` lists this on `tool:` rows. Every other
   check passes, and the instance diff and the equivalence proof stand in.
-- D1 (run X1): each check passed in one of X1's two runs, but no single
-  run has passed them all. Release 1.3's whole run, V4 at commit 0cd9b7c,
-  has no record yet.
 
-Releases 1.0 (c8c04cb) and 1.1 (66bfbc5) are runs V1 and V2. Every run is
+Releases 1.0 (c8c04cb), 1.1 (66bfbc5) and 1.2 (2e0e6a5) are runs V1 to V3. Every run is
 listed in [runs/index.rst](runs/index.rst).
 
 ## Targets
@@ -62,10 +60,10 @@ listed in [runs/index.rst](runs/index.rst).
 | top outline | about 2:1, channels at most 12 um | 370 x 200 um (1.85:1), channels 11.68 to 11.92 um | frozen | frozen | frozen | frozen |
 | die area | goals 10,250 / 10,650 / 74,500 um2 | 10,103 / 10,482 / 74,000 um2 | frozen | frozen | frozen | frozen |
 | SLVT share of cells | at most 32% per level | 11.1% / 16.3% / 4.4% | as A0 | 11.7% / 16.2% / 4.4% | 11.6% / 16.0% / 4.4% | D0's partitions, top 4.4% |
-| static IR drop (sums) | 3% per rail, split as 1.0% per partition and 2.0% at the top | 0.38% / 0.46% / 1.46% (1.84%, 1.92%) | 0.40% / 0.47% / 1.49% (1.89%, 1.97%) | 0.43% / 0.52% / 1.57% (2.00%, 2.08%, also at 925 MHz) | as C0 | top 1.57% |
+| static IR drop (sums) | 3% per rail, split as 1.0% per partition and 2.0% at the top | 0.38% / 0.46% / 1.46% (1.84%, 1.92%) | 0.40% / 0.47% / 1.49% (1.89%, 1.97%) | 0.43% / 0.52% / 1.57% (2.00%, 2.08%, also at 925 MHz) | as C0 | as D0 (V4) |
 | cells | 112,000 first estimated, 65,964 in the corrected plan | 66,182 synthesized (4 x 11,296 + 11,637 + 9,361) | A0's netlists | A0's netlists | top 9,414 synthesized (patched RTL), partitions as A0 | top 9,397 synthesized (D1 RTL) |
 | instances changed | at most 4% per level | base layout | 0 of 13,530 / 14,334 / 13,311 (0.00%), no flop added | 226 (1.67%) / 20 (0.14%, 19 resized or swapped, 1 rewired) / 0, none moved, no flop added | spares 196 (1.45%) / 210 (1.47%) / 196 (1.46%), top patch 128 cells, 16 rewired, 0 moved or removed, 0 / 0 / 54 signal nets and 1 clock net rewired | 0 cells changed, 5 rewired, 3 spares used (193 left), 8 signal and 0 clock nets rewired |
-| sign-off verdict | SIGNOFF PASS | PASS (also V2, V3) | OPEN on frozen, FAIL with the release bars (V2, V3) | PASS, PASS, OPEN on frozen, FAIL at the top with the release bars (V2, V3) | PASS (V3) | each check passed in one of X1's two runs; V4 to come |
+| sign-off verdict | SIGNOFF PASS | PASS (also V2 to V4) | OPEN on frozen, FAIL with the release bars (V2 to V4) | PASS, PASS, OPEN on frozen, FAIL at the top with the release bars (V2 to V4) | PASS (V3, V4) | PASS (V4) |
 
 Three figures in a cell are lane / translation / top. Unless a cell names
 another run, the columns come from runs A0 (commit 9ae9b21), E1 (8e46d06), C1
@@ -90,7 +88,6 @@ typical only (10% derate) and power uses the specification's figure per macro.
   (run X1 gives the mechanism).
 - The partitions' D0 frozen tables omit `except = ["spare_*"]`, which the
   sign-off fails when it matches no change.
-- Release 1.2's whole run was made one commit before its tag (run V3).
 - DRC samples windows at the top, and the kit has no LVS deck.
 - The Murphi lane model omits single-bit errors, appends and merge sums.
 - The own checks across the hierarchy run in `make signoff`, not in CI.
