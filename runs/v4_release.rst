@@ -97,6 +97,9 @@ partition runs:
    * - timing, D0 then D1 on sign-off parasitics (``d1_timing``)
      - setup +25.4 / +25.4 ps at SS, hold +7.9 / +7.8 ps at FF
 
+``make handoff`` in the same clone then wrote A0, B0, C0, D0 and D1, each
+with its manifest (D1: the top alone, 13 files; its partitions are D0's).
+
 Commit 0cd9b7c is tagged v1.3 after this run. Commits after it add records
 and documents only: this record, the README's release section, the run
 table's row, the design review's and run X1's notes; they change no RTL,
