@@ -148,12 +148,14 @@ timing: detail_place
 	  $(STAGE) timing_shift layout $(SCRIPTS_DIR)/timing.tcl $(REPORTS_DIR)/timing.shift.10000.rpt $(RESULTS_DIR)/6_detail_place.odb
 	@grep -h "^Timing" $(LOG_DIR)/timing_shift.log
 
-# Partition views of the routed layout, one session a corner
+# Partition views of the routed layout, one session a corner. The top reads its partitions' views of the
+# same corner, since an FF view made on SS partition views keeps their slow clock-to-output arcs.
 VIEW_CORNERS := SS TT FF
 views: final
 	@for corner in $(VIEW_CORNERS); do \
 	  case $$corner in SS) libs='$(SLOW_LIB_FILES)';; TT) libs='$(TYPICAL_LIB_FILES)';; FF) libs='$(FAST_LIB_FILES)';; esac; \
 	  CHECKPOINT_IN=$(RESULTS_DIR)/12_final.odb VIEW_CORNER=$$corner LIB_FILES="$$libs" \
+	    ADDITIONAL_LIBS="$(subst _SS.lib,_$$corner.lib,$(ADDITIONAL_LIBS))" \
 	    $(STAGE) views_$$corner layout $(SCRIPTS_DIR)/views.tcl $(RESULTS_DIR)/views/$(LEVEL)_$$corner.lib \
 	    $(RESULTS_DIR)/12_final.odb; \
 	  grep -h "^Views" $(LOG_DIR)/views_$$corner.log; \

@@ -200,7 +200,7 @@ d0_equivalence: d0_final
 
 # SIGN-OFF, VIEWS AND TIMING
 # The views are written from the parasitics of the level's D0 sign-off run, which must have judged the D0 DEF as
-# it is now, as C0's are (Timing ECO steppings, C0 rounds)
+# it is now, as C0's are (Timing ECO steppings, C0 rounds). The top reads the partitions' views of each corner.
 D0_SIGNOFF_RUN = $(CURDIR)/build/signoff/$(LEVEL)_d0
 d0_signoff: d0_gds d0_sources
 	@mkdir -p build/signoff
@@ -217,6 +217,7 @@ d0_views: d0_final
 	  parasitics=$(D0_SIGNOFF_RUN)/parasitics/$$corner.spef; \
 	  test -s $$parasitics || { echo "no sign-off parasitics $$parasitics" >&2; exit 1; }; \
 	  $(D0_ENV) CHECKPOINT_IN=$(D0_DIR)/4_final.odb VIEW_CORNER=$$corner LIB_FILES="$$libs" VIEW_PARASITICS=$$parasitics \
+	    ADDITIONAL_LIBS="$(addsuffix _$$corner.lib,$(D0_PARTITION_VIEWS))" \
 	    $(STAGE) views_$$corner layout $(CURDIR)/eco/views.tcl $(D0_DIR)/views/$(LEVEL)_$$corner.lib \
 	    $(D0_DIR)/4_final.odb $$parasitics; \
 	  grep -h "^Views" $(D0_DIR)/logs/views_$$corner.log; \

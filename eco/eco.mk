@@ -161,6 +161,7 @@ eco_views: eco_final
 	    test -s $$parasitics || { echo "no sign-off parasitics $$parasitics" >&2; exit 1; }; \
 	  else script=$(SCRIPTS_DIR)/views.tcl parasitics=; fi; \
 	  $(ECO_ENV) CHECKPOINT_IN=$(ECO_DIR)/4_final.odb VIEW_CORNER=$$corner LIB_FILES="$$libs" VIEW_PARASITICS=$$parasitics \
+	    ADDITIONAL_LIBS="$(addsuffix _$$corner.lib,$(ECO_PARTITION_VIEWS))" \
 	    $(STAGE) views_$$corner layout $$script $(ECO_DIR)/views/$(LEVEL)_$$corner.lib \
 	    $(ECO_DIR)/4_final.odb $$parasitics; \
 	  grep -h "^Views" $(ECO_DIR)/logs/views_$$corner.log; \
