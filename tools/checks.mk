@@ -4,6 +4,9 @@ EQUIVALENCE = $(CURDIR)/tools/eqcheck_level.sh
 # FOUR-STATE SIMULATION
 XCHECK = $(CURDIR)/tools/xcheck.sh
 
+# A DESIGN'S BENCH IN THE SIMULATOR
+BENCH_SIM = $(CURDIR)/tools/bench_sim.sh
+
 # The proof takes the last netlist of the CI flow, written from the global placement checkpoint
 EQUIVALENCE_NETLIST = $(CURDIR)/build/eqcheck/$(LEVEL)_global_place.v
 equivalence_netlist: global_place
