@@ -196,7 +196,8 @@ d1_top:
 # the logic.
 # ---------------------------------------------------------------------------------------------------------
 
-.PHONY: own_checks_d1 own_scan_shift_d1 xcheck_d1 d1_pictures handoff_d1 test_d1_checks check_function_d1
+.PHONY: own_checks_d1 own_scan_shift_d1 xcheck_d1 d1_pictures handoff_d1 test_d1_checks check_function_d1 \
+  test_d1_bench_mutant
 OWN_RUNS_D1 = srm_top=build/signoff/srm_top_d1 srm_xlate=build/signoff/srm_xlate_d0 srm_lane=build/signoff/srm_lane_d0
 own_checks_d1:
 	@failed=""; for check in own_flat_timing own_clock_latency own_ir; do \
@@ -232,6 +233,22 @@ test_d1_checks:
 	@mkdir -p $(D1_TOP_DIR)/tests
 	@$(call own_expect_failure,ADDITIONAL_LEFS="$(D1_LEFS)" scripts/instance_diff --metal-only --limit 100 $(D0_START_srm_top).def \
 	  build/srm_top_d0/4_final.def,$(D1_TOP_DIR)/tests/metal_only.log,instance_diff --metal-only,metal-only.change:.324)
+
+# The bench must fail on a copy of the D1 RTL with STATUS[2] inverted, with a verdict in every run, and pass on
+# the unchanged copy in the same simulator
+D1_BENCH_MUTANT := tests/cases/bench_d1/status_inverted.patch
+D1_MUTANT_DIR = build/d1/mutants/status_inverted
+test_d1_bench_mutant: d1_sources
+	@rm -rf $(D1_MUTANT_DIR); mkdir -p $(D1_MUTANT_DIR)
+	@cp -r $(D1_SRC)/rtl $(D1_MUTANT_DIR)/
+	@patch --quiet --no-backup-if-mismatch -d $(D1_MUTANT_DIR) -p1 < $(D1_BENCH_MUTANT) \
+	  || { echo "$(D1_BENCH_MUTANT) does not apply to $(D1_SRC)" >&2; exit 1; }
+	@$(BENCH_SIM) designs/srm_top_d1.json $(D1_MUTANT_DIR)/unchanged > $(D1_MUTANT_DIR)/unchanged.txt \
+	  || { cat $(D1_MUTANT_DIR)/unchanged.txt; echo "the unchanged D1 copy fails its bench" >&2; exit 1; }
+	@status=0; $(BENCH_SIM) designs/srm_top_d1.json $(D1_MUTANT_DIR)/runs $(D1_MUTANT_DIR)/rtl \
+	  > $(D1_MUTANT_DIR)/mutant.txt || status=$$?; cat $(D1_MUTANT_DIR)/mutant.txt; \
+	  if [ $$status -ne 1 ]; then echo "expected BENCH FAIL on $(D1_BENCH_MUTANT) (exit 1), got exit $$status" >&2; exit 1; fi
+	@echo "STATUS[2] inverted: BENCH FAIL in $$(grep -c ': BENCH FAIL' $(D1_MUTANT_DIR)/mutant.txt) of $$(grep -c '^bench_sim:' $(D1_MUTANT_DIR)/mutant.txt) runs"
 
 # PICTURES OF THE TOP
 # The spares that D1 used in the first highlight colour, those left in the second; the zoom covers the patch
