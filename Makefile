@@ -24,7 +24,7 @@ help:
 # Every STAGE-LEVEL target runs STAGE with that level's settings alone, none left over from the level that
 # called it
 LEVEL_VARIABLES := $(sort $(shell sed -n 's/^export \([A-Z_0-9]*\) *[?:]*=.*/\1/p' flow/srm_*.mk) \
-  VERILOG_FILES BLACKBOXES ADDITIONAL_LEFS ADDITIONAL_LIBS PARTITION_LEVELS)
+  VERILOG_FILES BLACKBOXES ADDITIONAL_LEFS ADDITIONAL_LIBS PARTITION_LEVELS PARTITION_BUILD)
 RUN_LEVEL = env $(addprefix -u ,$(LEVEL_VARIABLES)) $(MAKE) --no-print-directory
 
 $(addprefix %-,srm_lane):
@@ -33,6 +33,8 @@ $(addprefix %-,srm_xlate):
 	@$(RUN_LEVEL) LEVEL=srm_xlate $*
 $(addprefix %-,srm_top):
 	@$(RUN_LEVEL) LEVEL=srm_top $*
+$(addprefix %-,srm_top_t0):
+	@$(RUN_LEVEL) LEVEL=srm_top_t0 $*
 
 # ---------------------------------------------------------------------------------------------------------
 # LAYOUT FLOW
@@ -40,17 +42,21 @@ $(addprefix %-,srm_top):
 # run is kept.
 # ---------------------------------------------------------------------------------------------------------
 
-export DESIGN_NAME := $(LEVEL)
 export SCRIPTS_DIR := $(CURDIR)/flow
 export RESULTS_DIR := $(CURDIR)/build/$(LEVEL)
 export LOG_DIR := $(RESULTS_DIR)/logs
 export REPORTS_DIR := $(RESULTS_DIR)/reports
 include flow/$(LEVEL).mk
 
-VERILOG_FILES := $(shell jq -r '.files[]' designs/$(LEVEL).json 2>/dev/null)
+# A derivative's level may lay out another level's design: its module, description and constraints
+DESIGN_TOP ?= $(LEVEL)
+DESIGN_JSON ?= designs/$(LEVEL).json
+SDC_LEVEL ?= $(LEVEL)
+export DESIGN_NAME := $(DESIGN_TOP)
+VERILOG_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 export SDC_MODE ?= func
 export CLOCK_PERIOD ?= 1219.5
-export SDC_FILE := $(CURDIR)/constraints/$(LEVEL).$(SDC_MODE).sdc
+export SDC_FILE := $(CURDIR)/constraints/$(SDC_LEVEL).$(SDC_MODE).sdc
 export LIB_FILES := $(SLOW_LIB_FILES)
 export SYNTH_NETLIST := $(RESULTS_DIR)/synth.v
 BLACKBOXES ?=
@@ -58,7 +64,7 @@ ADDITIONAL_LEFS ?=
 ADDITIONAL_LIBS ?=
 export VERILOG_FILES BLACKBOXES ADDITIONAL_LEFS ADDITIONAL_LIBS
 
-.PHONY: partition_views synth floorplan pdn taps scan global_place detail_place clock_tree repair_timing global_route detail_route fill final timing timing_routed views pictures flow
+.PHONY: spares partition_views synth floorplan pdn taps scan global_place detail_place clock_tree repair_timing global_route detail_route fill final timing timing_routed views pictures flow
 
 # Synthesis; the top takes its partitions as macros, from the views of their placed layouts
 PARTITION_LEVELS ?=
@@ -66,9 +72,18 @@ BUILD_PARTITIONS ?= 1
 partition_views:
 	@for level in $(PARTITION_LEVELS); do $(MAKE) --no-print-directory views-$$level; done
 
-synth: $(if $(filter 1,$(BUILD_PARTITIONS)),$(if $(PARTITION_LEVELS),partition_views))
-	@test -n "$(VERILOG_FILES)" || { echo "no RTL files for $(LEVEL) (designs/$(LEVEL).json)" >&2; exit 1; }
+# A level that lays out another level's synthesis (SYNTH_FROM) takes a copy of that netlist
+SYNTH_FROM ?=
+SYNTH_PREREQUISITES ?=
+synth: $(if $(filter 1,$(BUILD_PARTITIONS)),$(if $(PARTITION_LEVELS),partition_views)) $(SYNTH_PREREQUISITES)
+	@test -n "$(VERILOG_FILES)" || { echo "no RTL files for $(LEVEL) ($(DESIGN_JSON))" >&2; exit 1; }
+ifeq ($(SYNTH_FROM),)
 	@$(STAGE) synth synthesis $(SYNTH_SCRIPT) $(SYNTH_NETLIST) $(VERILOG_FILES) $(LIB_FILES) $(ADDITIONAL_LIBS)
+else
+	@$(MAKE) --no-print-directory $(SYNTH_FROM)
+	@mkdir -p $(REPORTS_DIR)
+	@cmp -s $(SYNTH_NETLIST_FROM) $(SYNTH_NETLIST) || cp $(SYNTH_NETLIST_FROM) $(SYNTH_NETLIST)
+endif
 	@scripts/cell_counts $(SYNTH_NETLIST) > $(REPORTS_DIR)/synth_cells.txt
 	@echo "$(LEVEL): $$(tr '\n' ' ' < $(REPORTS_DIR)/synth_cells.txt)"
 
@@ -82,15 +97,28 @@ pdn: floorplan
 taps: pdn
 	@CHECKPOINT_IN=$(RESULTS_DIR)/2_pdn.odb \
 	  $(STAGE) 3_taps layout $(SCRIPTS_DIR)/taps.tcl $(RESULTS_DIR)/3_taps.odb $(RESULTS_DIR)/2_pdn.odb
+SCAN_TCL ?= $(SCRIPTS_DIR)/scan_swap.tcl
+SCAN_INPUTS ?=
 scan: taps
 	@CHECKPOINT_IN=$(RESULTS_DIR)/3_taps.odb \
-	  $(STAGE) 4_scan layout $(SCRIPTS_DIR)/scan_swap.tcl $(RESULTS_DIR)/4_scan.odb $(RESULTS_DIR)/3_taps.odb
+	  $(STAGE) 4_scan layout $(SCAN_TCL) $(RESULTS_DIR)/4_scan.odb $(RESULTS_DIR)/3_taps.odb $(SCAN_INPUTS)
 global_place: scan
 	@CHECKPOINT_IN=$(RESULTS_DIR)/4_scan.odb \
 	  $(STAGE) 5_global_place layout $(SCRIPTS_DIR)/global_place.tcl $(RESULTS_DIR)/5_global_place.odb $(RESULTS_DIR)/4_scan.odb
-detail_place: global_place
+
+# Spare gates, on a level that places them with its logic (SPARES_TCL)
+SPARES_TCL ?=
+PLACED = $(RESULTS_DIR)/$(if $(SPARES_TCL),5_spares,5_global_place).odb
+spares: global_place
+ifneq ($(SPARES_TCL),)
 	@CHECKPOINT_IN=$(RESULTS_DIR)/5_global_place.odb \
-	  $(STAGE) 6_detail_place layout $(SCRIPTS_DIR)/detail_place.tcl $(RESULTS_DIR)/6_detail_place.odb $(RESULTS_DIR)/5_global_place.odb
+	  $(STAGE) 5_spares layout $(SPARES_TCL) $(RESULTS_DIR)/5_spares.odb $(RESULTS_DIR)/5_global_place.odb
+	@grep -h "^Spares" $(LOG_DIR)/5_spares.log
+endif
+
+detail_place: spares
+	@CHECKPOINT_IN=$(PLACED) \
+	  $(STAGE) 6_detail_place layout $(SCRIPTS_DIR)/detail_place.tcl $(RESULTS_DIR)/6_detail_place.odb $(PLACED)
 
 # Clock tree and routing stages, with the slow and the fast corner loaded together
 ROUTE_CORNERS := slow fast
@@ -135,7 +163,7 @@ final: fill
 	@tail -1 $(LOG_DIR)/12_gds.log
 
 # Timing at placement, slow corner: the functional mode at both steppings' periods, then shift
-PERIODS := 1219.5 1176.5
+PERIODS ?= 1219.5 1176.5
 timing: detail_place
 	@for period in $(PERIODS); do \
 	  CHECKPOINT_IN=$(RESULTS_DIR)/6_detail_place.odb CLOCK_PERIOD=$$period \
@@ -144,7 +172,7 @@ timing: detail_place
 	  grep -h "^Timing" $(LOG_DIR)/timing_func_$$period.log; \
 	done
 	@CHECKPOINT_IN=$(RESULTS_DIR)/6_detail_place.odb SDC_MODE=shift CLOCK_PERIOD=10000 \
-	  SDC_FILE=$(CURDIR)/constraints/$(LEVEL).shift.sdc \
+	  SDC_FILE=$(CURDIR)/constraints/$(SDC_LEVEL).shift.sdc \
 	  $(STAGE) timing_shift layout $(SCRIPTS_DIR)/timing.tcl $(REPORTS_DIR)/timing.shift.10000.rpt $(RESULTS_DIR)/6_detail_place.odb
 	@grep -h "^Timing" $(LOG_DIR)/timing_shift.log
 
