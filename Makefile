@@ -108,11 +108,12 @@ global_place: scan
 
 # Spare gates, on a level that places them with its logic (SPARES_TCL)
 SPARES_TCL ?=
+SPARES_INPUTS ?=
 PLACED = $(RESULTS_DIR)/$(if $(SPARES_TCL),5_spares,5_global_place).odb
 spares: global_place
 ifneq ($(SPARES_TCL),)
 	@CHECKPOINT_IN=$(RESULTS_DIR)/5_global_place.odb \
-	  $(STAGE) 5_spares layout $(SPARES_TCL) $(RESULTS_DIR)/5_spares.odb $(RESULTS_DIR)/5_global_place.odb
+	  $(STAGE) 5_spares layout $(SPARES_TCL) $(RESULTS_DIR)/5_spares.odb $(RESULTS_DIR)/5_global_place.odb $(SPARES_INPUTS)
 	@grep -h "^Spares" $(LOG_DIR)/5_spares.log
 endif
 

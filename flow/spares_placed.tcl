@@ -1,5 +1,3 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-
 set db [ord::get_db]
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -110,4 +108,3 @@ if {$share > $::env(PLACE_SPARE_LIMIT_PCT)} {
 }
 if {$index != $wanted} { error "$index groups made, $wanted wanted" }
 
-save_checkpoint 5_spares

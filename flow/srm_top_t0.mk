@@ -70,7 +70,8 @@ export PLACE_DENSITY = 0.50
 
 # SPARES
 # Groups as on D0's top, in proportion to the top's cells after global placement
-SPARES_TCL = $(SCRIPTS_DIR)/spares_placed.tcl
+SPARES_TCL = $(SCRIPTS_DIR)/t0_spares.tcl
+SPARES_INPUTS = $(SCRIPTS_DIR)/spares_placed.tcl
 export PLACE_SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R TIELOx1_ASAP7_75t_R \
   AO22x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 export PLACE_SPARE_SHARE_PCT = 1.4
