@@ -894,9 +894,10 @@ nor, from D0 on, recorded in ``ECC_ERROR``.
 
 A write of ``CONTROL.clear_ecc_error`` that ``axi_rst_n`` cuts short leaves
 ``ECC_ERROR`` exactly as if the clear had acted or as if the write had never
-been made. Either outcome is allowed, because the clear acts at the ``clk``
-edge at which the write's ``s_axi_bvalid`` would rise, and a reset around
-that edge may take effect before or after it.
+been made, and either outcome is allowed. The clear acts exactly when both of
+the write's transfers (address and data) were taken at ``axi_clk`` edges that
+sampled ``axi_rst_n`` high. A transfer not yet taken is dropped by the reset,
+and the write then has no effect.
 
 An injection that was stored just before a core reset is erased with its line.
 ``arm`` may then read 0 or 1, and when it reads 1 the injection is made again
