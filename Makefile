@@ -10,6 +10,7 @@ include murphi/model.mk
 include formal/mutants.mk
 include eco/d0.mk
 include eco/d1.mk
+include flow/t0.mk
 
 LEVELS := srm_lane srm_xlate srm_top
 LEVEL ?= srm_lane
@@ -224,8 +225,11 @@ include eco/eco.mk
 # FLOORPLAN CHECKS
 # ---------------------------------------------------------------------------------------------------------
 
-.PHONY: check_floorplan ci test_check_floorplan test_flow_gates
+.PHONY: check_floorplan ci test_check_floorplan test_flow_gates own_floorplan_t0
 
+# Both floorplan checks take their targets by level, so T0, which lays out the top's design again, is held to
+# its own slot
+export FLOORPLAN_TARGET = $(LEVEL)
 CHECK_DEF ?= $(RESULTS_DIR)/6_detail_place.def
 CHECK_SCAN ?= 1
 CHECK_LEGAL ?= 1
@@ -235,6 +239,11 @@ check_floorplan: detail_place
 	  $(PNR) scripts/check_floorplan > $(LOG_DIR)/check_floorplan.log 2>&1 \
 	  || { grep -E "^(FAIL|Error)" $(LOG_DIR)/check_floorplan.log; exit 1; }
 	@grep -E "^(FAIL|NOTE|check_floorplan)" $(LOG_DIR)/check_floorplan.log
+
+# T0's floorplan figures, on its placed top
+T0_PLACED_DEF := $(CURDIR)/build/srm_top_t0/6_detail_place.def
+own_floorplan_t0:
+	@$(MAKE) --no-print-directory own_floorplan_level-srm_top_t0 FIGURES_DEF=$(T0_PLACED_DEF)
 
 # For CI: synthesis to global placement with its own checks, then the floorplan check on that placement
 ci: global_place
@@ -465,6 +474,7 @@ OWN_CASES := $(CURDIR)/tests/cases
 OWN_TESTS := $(CURDIR)/build/own/tests
 test_own_checks: test_flat_timing test_clock_latency test_floorplan_figures test_slvt_share test_ir_drop_sum \
   test_instance_diff test_clock_wiring test_released_defs test_scan_shift
+.PHONY: test_floorplan_t0
 
 # Expects the command to fail and each pattern among the log's FAIL lines
 own_expect_failure = \
@@ -503,6 +513,44 @@ test_floorplan_figures:
 	  FIGURES_DEF=$(OWN_CASES)/floorplan_figures/wide_top.def OWN_DIR=$(OWN_TESTS),$(OWN_TESTS)/floorplan_top.log,floorplan_figures,aspect channel.*u_lane2 north.strip)
 	@$(call own_expect_failure,$(MAKE) --no-print-directory own_floorplan_level-srm_lane \
 	  FIGURES_DEF=$(OWN_CASES)/floorplan_figures/empty_lane.def OWN_DIR=$(OWN_TESTS),$(OWN_TESTS)/floorplan_lane.log,floorplan_figures,utilization)
+
+# T0's placed top with its north row unmirrored, with the die 1 um wider, with the update port on the west edge
+# and a north-row chain leaving on the south edge, with a wide north-row channel and a mirrored south-row lane,
+# and with the north row moved into the south row's height, each made from the built DEF. The placed top itself
+# passes both checks.
+T0_FLOORPLAN_CASES := $(OWN_CASES)/floorplan_t0
+T0_FLOORPLAN_TESTS := $(OWN_TESTS)/floorplan_t0
+t0_floorplan_check = $(RUN_LEVEL) -o detail_place LEVEL=srm_top_t0 check_floorplan CHECK_DEF=$(1) LOG_DIR=$(2)
+t0_floorplan_figures = $(MAKE) --no-print-directory own_floorplan_level-srm_top_t0 FIGURES_DEF=$(1) OWN_DIR=$(2)
+test_floorplan_t0:
+	@test -f $(T0_PLACED_DEF) || { echo "no placed T0 top (make detail_place-srm_top_t0)" >&2; exit 1; }
+	@rm -rf $(T0_FLOORPLAN_TESTS); mkdir -p $(T0_FLOORPLAN_TESTS)
+	@for case in north_row_r0 wide_outline wrong_edges wide_channel one_row; do \
+	  awk -f $(T0_FLOORPLAN_CASES)/$$case.awk $(T0_PLACED_DEF) > $(T0_FLOORPLAN_TESTS)/$$case.def; \
+	  ! cmp -s $(T0_PLACED_DEF) $(T0_FLOORPLAN_TESTS)/$$case.def || { echo "$$case.awk changed nothing" >&2; exit 1; }; \
+	done
+	@$(call own_expect_failure,$(call t0_floorplan_check,$(T0_FLOORPLAN_TESTS)/north_row_r0.def,$(T0_FLOORPLAN_TESTS)/north_row_r0),\
+	  $(T0_FLOORPLAN_TESTS)/north_row_r0.log,check_floorplan,u_lane0.orientation.R0..north.row.MX u_lane1.orientation.R0..north.row.MX)
+	@$(call own_expect_failure,$(call t0_floorplan_figures,$(T0_FLOORPLAN_TESTS)/north_row_r0.def,$(T0_FLOORPLAN_TESTS)/north_row_r0),\
+	  $(T0_FLOORPLAN_TESTS)/north_row_r0_figures.log,floorplan_figures,north.row.*each.MX:.u_lane0.R0..u_lane1.R0)
+	@$(call own_expect_failure,$(call t0_floorplan_figures,$(T0_FLOORPLAN_TESTS)/wide_outline.def,$(T0_FLOORPLAN_TESTS)/wide_outline),\
+	  $(T0_FLOORPLAN_TESTS)/wide_outline.log,floorplan_figures,outline.201.00.x.372.00.um)
+	@$(call own_expect_failure,$(call t0_floorplan_check,$(T0_FLOORPLAN_TESTS)/wrong_edges.def,$(T0_FLOORPLAN_TESTS)/wrong_edges),\
+	  $(T0_FLOORPLAN_TESTS)/wrong_edges.log,check_floorplan,pins.on.their.sides.*upd_.*expected.east scan.ports.*scan_out.6..of.u_lane0.on.the.south.edge)
+	@$(call own_expect_failure,$(call t0_floorplan_check,$(T0_FLOORPLAN_TESTS)/wide_channel.def,$(T0_FLOORPLAN_TESTS)/wide_channel),\
+	  $(T0_FLOORPLAN_TESTS)/wide_channel.log,check_floorplan,u_lane3.orientation.MX..south.row.R0 \
+	  scan_in.12..of.u_lane1.on.the.north.edge.*expected.north.over)
+	@$(call own_expect_failure,$(call t0_floorplan_figures,$(T0_FLOORPLAN_TESTS)/wide_channel.def,$(T0_FLOORPLAN_TESTS)/wide_channel),\
+	  $(T0_FLOORPLAN_TESTS)/wide_channel_figures.log,floorplan_figures,channel.u_lane0.to.u_lane1.[0-9.]*.um.in.the.north.row south.row.*each.R0:.u_lane3.MX)
+	@$(call own_expect_failure,$(call t0_floorplan_figures,$(T0_FLOORPLAN_TESTS)/one_row.def,$(T0_FLOORPLAN_TESTS)/one_row),\
+	  $(T0_FLOORPLAN_TESTS)/one_row.log,floorplan_figures,partition.rows.1..target.2)
+	@$(call t0_floorplan_check,$(T0_PLACED_DEF),$(T0_FLOORPLAN_TESTS)/placed) > $(T0_FLOORPLAN_TESTS)/placed.log 2>&1 \
+	  || { cat $(T0_FLOORPLAN_TESTS)/placed.log; echo "check_floorplan failed T0's placed top" >&2; exit 1; }
+	@$(call t0_floorplan_figures,$(T0_PLACED_DEF),$(T0_FLOORPLAN_TESTS)/placed) > $(T0_FLOORPLAN_TESTS)/placed_figures.log 2>&1 \
+	  || { cat $(T0_FLOORPLAN_TESTS)/placed_figures.log; echo "floorplan_figures failed T0's placed top" >&2; exit 1; }
+	@echo "T0's placed top passed both checks:"
+	@grep -hE "^(PASS|Layout)" $(T0_FLOORPLAN_TESTS)/placed/check_floorplan.log $(T0_FLOORPLAN_TESTS)/placed_figures.log \
+	  | grep -v "do not overlap" | sed 's/^/  /'
 
 # Half the lane's cells SLVT
 test_slvt_share:
@@ -616,6 +664,8 @@ handoff:
 	@scripts/handoff_manifest $(HANDOFF_DIR)/d0 D0 $(HANDOFF_COMMIT)
 	@$(RUN_LEVEL) LEVEL=srm_top handoff_d1
 	@scripts/handoff_manifest $(HANDOFF_DIR)/d1 D1 $(HANDOFF_COMMIT)
+	@$(MAKE) --no-print-directory handoff_t0
+	@scripts/handoff_manifest $(HANDOFF_DIR)/t0 T0 $(HANDOFF_COMMIT)
 
 # One level's files: folder, routed database without its suffix, views folder, SPEF, and settings for the SDC
 # session
@@ -652,8 +702,8 @@ handoff_level: views
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITION_CORES ?= 6
 # The C0 top's sign-off runs beside D0's partitions and then beside D0's top, each on fewer cores. D1's top,
-# which starts from the D0 top's sign-off run, runs beside D0's own checks. The rebuilt DEFs are compared with
-# the released ones once D0's top is built.
+# which starts from the D0 top's sign-off run, and T0's top, which is laid out around D0's partitions, run side
+# by side beside D0's own checks. The rebuilt DEFs are compared with the released ones once D0's top is built.
 SIGNOFF_OVERLAP_CORES ?= 6
 signoff_run = signoff run signoff/$(1).toml $(3) -j $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
 signoff_stepping = \
@@ -694,12 +744,16 @@ signoff:
 	  grep "^SIGNOFF" build/signoff/d0_srm_top.log || true; \
 	  $(MAKE) --no-print-directory own_released_defs || failed="$$failed own_released_defs"; \
 	  $(RUN_LEVEL) LEVEL=srm_top d0_timing || failed="$$failed d0_timing/srm_top"; \
-	  $(RUN_LEVEL) LEVEL=srm_top d1_top > build/signoff/d1_srm_top.log 2>&1 & d1_top=$$!; \
+	  $(RUN_LEVEL) LEVEL=srm_top d1_top D1_SIGNOFF_CORES=$(SIGNOFF_OVERLAP_CORES) > build/signoff/d1_srm_top.log 2>&1 & d1_top=$$!; \
+	  $(MAKE) --no-print-directory t0_top T0_CORES=$(SIGNOFF_OVERLAP_CORES) > build/signoff/t0_srm_top.log 2>&1 & t0_top=$$!; \
 	  $(MAKE) --no-print-directory own_checks_d0 || failed="$$failed own_checks_d0"; \
 	  wait $$d1_top || failed="$$failed srm_top_d1"; \
 	  grep "^SIGNOFF" build/signoff/d1_srm_top.log || true; \
 	  $(RUN_LEVEL) LEVEL=srm_top d1_timing || failed="$$failed d1_timing/srm_top"; \
 	  $(MAKE) --no-print-directory own_checks_d1 || failed="$$failed own_checks_d1"; \
+	  wait $$t0_top || failed="$$failed srm_top_t0"; \
+	  grep "^SIGNOFF" build/signoff/t0_srm_top.log || true; \
+	  $(MAKE) --no-print-directory own_checks_t0 || failed="$$failed own_checks_t0"; \
 	  if [ -n "$$failed" ]; then echo "signoff failed:$$failed" >&2; exit 1; fi
 
 # ---------------------------------------------------------------------------------------------------------
