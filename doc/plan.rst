@@ -848,6 +848,80 @@ level, and nothing else.
   register for the timing check, and a clocked one adds sinks to trees that
   the partitions freeze.
 
+T0 outline
+==========
+
+T0 is D1's top laid out again for a second chip's slot of at most 200 x
+372 um, around D0's partitions as they are. The partitions stand in two rows
+of three slots with a strip between the rows. The north row is mirrored about
+the x axis (MX), so that every partition's signal pins face the strip and its
+scan pins face the nearer die edge. The partitions' abstracts allow MX
+(``SYMMETRY X Y R90``), so T0 needs no abstract of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - west
+     - middle
+     - east
+   * - north row (MX)
+     - ``u_lane0``
+     - ``u_lane1``
+     - output side
+   * - south row (R0)
+     - ``u_xlate``
+     - ``u_lane2``
+     - ``u_lane3``
+
+The output side is the four update queues, the arbiter, the output stage,
+the counters with the event register that they and ``ECC_ERROR`` read, and
+the AXI4-Lite slave and registers. The update pins sit on the east edge
+beside the output stage.
+
+Widths
+------
+
+The die is 200 um wide and the core 197.84 um after the 1.08 um core margin.
+The three columns are 61.24 + 59.02 + 59.02 = 179.28 um wide, which leaves
+18.56 um for two channels and two margins.
+
+* Channels. No partition has a signal pin on its west or east edge, and every
+  top net between partitions runs in the strip, so the channels need no rows
+  and carry the top's M7 straps under the M8 and M9 mesh. Between the two
+  1 um keep-outs we leave 4 um of tracks (about 110 on M3 and 80 on M5) for a
+  reset, scan or clock net that must pass between the rows below M7, which
+  makes a channel 6.0 um, well under the 12 um limit. In the north row the
+  west column is translation's width, so the channel between the two lanes is
+  8.2 um.
+* Margins. What is left is 3.26 um on each side. No port or scan logic needs
+  rows beside the partitions (the ingress pins enter the strip directly), so
+  the margins hold no rows either.
+
+Heights
+-------
+
+Two rows of partitions are 2 x 171.18 = 342.36 um, and the core is 369.63 um
+high (1,369 rows of 0.27 um), which leaves 27.27 um.
+
+* North and south bands. The partitions' scan pins and scan enable face the
+  die edges, and the chains' ports sit on those edges over each partition.
+  Hold and slew repair on these nets needs a few cells within reach of the
+  pins, so each band keeps 2.24 um between the core edge and the partitions:
+  the 1 um keep-out and four rows (about 210 um² of rows a band).
+* Strip. The remaining 22.79 um lies between the rows, about 20.8 um of rows
+  after the keep-outs, or 4,202 um² across the core.
+
+Strip budget
+------------
+
+A0's top logic filled its rows to 18.1% after detailed placement and 19.8% in
+the final layout. At no more than A0's placement density, the strip holds
+about 760 um² of cells. That is the range crossbar and its buffers, but not
+the update queues alone (3,072 flops, about 1,120 um²), which is why the
+output side takes the north-east slot (11,590 um² of rows) and the strip
+keeps the buses. The measured figures are in the T0 run records.
+
 Verification
 ============
 
