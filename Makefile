@@ -601,6 +601,25 @@ test_clock_wiring:
 	@$(call own_expect_failure,scripts/clock_wiring --allow no_such_clock $(CLOCK_WIRING_BASE) $(CLOCK_WIRING_ROUND),\
 	  $(OWN_TESTS)/clock_wiring_missing.log,clock_wiring,allowed.clock.net.no_such_clock:.not.in)
 
+# The top's FF view session must stop when it is given the partitions' SS views, and when it is given none
+VIEW_CASES := $(CURDIR)/build/own/tests/view_corners
+.PHONY: test_view_corners view_corner_case
+view_corner_case:
+	@mkdir -p $(VIEW_CASES)/$(VIEW_CASE)
+	@CHECKPOINT_IN=$(RESULTS_DIR)/12_final.odb VIEW_CORNER=FF LIB_FILES="$(FAST_LIB_FILES)" ADDITIONAL_LIBS="$(VIEW_CASE_LIBS)" \
+	  RESULTS_DIR=$(VIEW_CASES)/$(VIEW_CASE) $(PNR) $(SCRIPTS_DIR)/views.tcl > $(VIEW_CASES)/$(VIEW_CASE).log 2>&1
+test_view_corners:
+	@rm -rf $(VIEW_CASES); mkdir -p $(VIEW_CASES)
+	@for case in slow:"is timed by srm_[a-z]*_SS in the FF session" none:"has no Liberty view"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  libs=""; if [ $$name = slow ]; then libs="$(foreach level,srm_xlate srm_lane,$(CURDIR)/build/$(level)/views/$(level)_SS.lib)"; fi; \
+	  if $(RUN_LEVEL) LEVEL=srm_top view_corner_case VIEW_CASE=$$name VIEW_CASE_LIBS="$$libs"; then \
+	    echo "the FF view session passed with the $$name partition views" >&2; exit 1; fi; \
+	  grep -q "$$expected" $(VIEW_CASES)/$$name.log \
+	    || { tail -3 $(VIEW_CASES)/$$name.log; echo "the $$name case failed for another reason" >&2; exit 1; }; \
+	  echo "$$name partition views: stopped, $$(grep -m1 "$$expected" $(VIEW_CASES)/$$name.log | sed 's/^.*views.tcl, [0-9]* //')"; \
+	done
+
 # A round that resizes one of 25 instances and renames a net passes. The same round with one pin also moved to
 # a net of another driver fails, and so does one that resizes three and moves one.
 test_instance_diff:

@@ -49,6 +49,7 @@ own_checks_t0:
 	  $(MAKE) --no-print-directory check_floorplan-srm_top_t0 || failed="$$failed check_floorplan"; \
 	  $(MAKE) --no-print-directory own_floorplan_t0 || failed="$$failed own_floorplan_t0"; \
 	  $(MAKE) --no-print-directory test_floorplan_t0 || failed="$$failed test_floorplan_t0"; \
+	  $(MAKE) --no-print-directory test_view_corners || failed="$$failed test_view_corners"; \
 	  if [ -n "$$failed" ]; then echo "T0 own checks failed:$$failed" >&2; exit 1; fi
 
 own_scan_shift_t0:

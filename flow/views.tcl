@@ -11,6 +11,20 @@ read_sdc $::env(SDC_FILE)
 set latency [mean_clock_arrival $::env(CLOCK_PORT)]
 puts [format "Views %s: mean clock latency %.1f ps" $::env(VIEW_CORNER) $latency]
 
+# PARTITION VIEWS
+# Each hardened block must be timed by its own view of this corner. A view written on another corner's, or on
+# none, keeps that corner's arcs at the block's pins, or none at all.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set master [[$inst getMaster] getName]
+  set lib_cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
+  if {![llength $lib_cell]} { error "[$inst getName] ($master) has no Liberty view" }
+  set library [lindex [split [get_full_name $lib_cell] /] 0]
+  if {[string match ${master}_* $library] && $library ne "${master}_$::env(VIEW_CORNER)"} {
+    error "[$inst getName] is timed by $library in the $::env(VIEW_CORNER) session"
+  }
+}
+
 # VIEWS
 set views $::env(RESULTS_DIR)/views
 file mkdir $views
