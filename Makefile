@@ -799,6 +799,9 @@ check_early:
 	@$(RUN_LEVEL) LEVEL=srm_top synth
 	signoff run signoff/srm_top.toml --early build/srm_top/synth.v -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_early_srm_top
+	@$(RUN_LEVEL) LEVEL=srm_top d1_synth
+	signoff run signoff/srm_top_t0.toml --early build/srm_top_d1/synth.v -D lane_views=build/srm_lane/views \
+	  -D xlate_views=build/srm_xlate/views -j $(SIGNOFF_CORES) --out build/signoff/ci_early_srm_top_t0
 
 # D0: the patched copies' design and bench groups at the top
 check_function_d0: d0_sources

@@ -7,6 +7,9 @@ period = "1081.1"
 # The D0 partitions' sign-off runs, which the levels check reads, since T0 keeps the partitions
 lane_run = "build/signoff/srm_lane_d0"
 xlate_run = "build/signoff/srm_xlate_d0"
+# The partitions' views; CI, which builds no D0 partition, gives A0's to the early run, whose ports are the same
+lane_views = "build/srm_lane_d0/views"
+xlate_views = "build/srm_xlate_d0/views"
 
 # T0 lays out the synthesis of the D1 RTL again, for the tall slot
 [files]
@@ -40,16 +43,16 @@ sdc = ["constraints/srm_top.shift.sdc"]
 # PARTITIONS, FROM THEIR D0 LAYOUTS
 [[macro]]
 name = "srm_xlate"
-lef = "build/srm_xlate_d0/views/srm_xlate.lef"
+lef = "$xlate_views/srm_xlate.lef"
 gds = "build/srm_xlate_d0/4_final.gds"
-lib = { slow = "build/srm_xlate_d0/views/srm_xlate_SS.lib", typical = "build/srm_xlate_d0/views/srm_xlate_TT.lib", fast = "build/srm_xlate_d0/views/srm_xlate_FF.lib" }
+lib = { slow = "$xlate_views/srm_xlate_SS.lib", typical = "$xlate_views/srm_xlate_TT.lib", fast = "$xlate_views/srm_xlate_FF.lib" }
 report = "$xlate_run/report.json"
 
 [[macro]]
 name = "srm_lane"
-lef = "build/srm_lane_d0/views/srm_lane.lef"
+lef = "$lane_views/srm_lane.lef"
 gds = "build/srm_lane_d0/4_final.gds"
-lib = { slow = "build/srm_lane_d0/views/srm_lane_SS.lib", typical = "build/srm_lane_d0/views/srm_lane_TT.lib", fast = "build/srm_lane_d0/views/srm_lane_FF.lib" }
+lib = { slow = "$lane_views/srm_lane_SS.lib", typical = "$lane_views/srm_lane_TT.lib", fast = "$lane_views/srm_lane_FF.lib" }
 report = "$lane_run/report.json"
 
 # SRAMS INSIDE THE PARTITIONS
