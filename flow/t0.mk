@@ -76,3 +76,23 @@ handoff_t0_level:
 	@$(call handoff_copy,$(HANDOFF_DIR)/t0/$(LEVEL),$(T0_DIR)/12_final,$(T0_DIR)/views,$(T0_DIR)/12_final.spef,\
 	  CLOCK_PERIOD=$(T0_PERIOD) ADDITIONAL_LIBS="$(addsuffix _SS.lib,$(T0_PARTITION_VIEWS))")
 	@for corner in SS TT FF; do cp $(T0_DIR)/12_final.spef $(HANDOFF_DIR)/t0/$(LEVEL)/$(LEVEL)_$$corner.spef; done
+
+
+# PATH TABLE
+# The longest top path of each budget category at SS, on the partitions' views. T0_PATH_CHECKPOINT names a stage
+# (6_detail_place, 12_final) or a database; a SPEF beside the database is read, else placement is estimated.
+.PHONY: t0_path_table
+T0_PATH_CHECKPOINT ?= 6_detail_place
+T0_PATH_DB = $(if $(filter %.odb,$(T0_PATH_CHECKPOINT)),$(T0_PATH_CHECKPOINT),$(RESULTS_DIR)/$(T0_PATH_CHECKPOINT).odb)
+T0_PATH_DIR ?= $(REPORTS_DIR)
+T0_PATH_THREADS := 4
+t0_path_table:
+	@test -s $(T0_PATH_DB) || { echo "no checkpoint $(T0_PATH_DB)" >&2; exit 1; }
+	@mkdir -p $(T0_PATH_DIR)
+	@name=$(basename $(notdir $(T0_PATH_DB))); log=$(T0_PATH_DIR)/t0_path_table.$$name.log; \
+	  CHECKPOINT_IN=$(T0_PATH_DB) T0_PATH_PARASITICS="$(wildcard $(basename $(T0_PATH_DB)).spef)" \
+	    T0_PATH_TABLE=$(T0_PATH_DIR)/t0_path_table.$$name.txt NUM_CORES=$(T0_PATH_THREADS) \
+	    $(PNR) scripts/t0_path_table.tcl > $$log 2>&1 || { tail -3 $$log; echo "t0_path_table: failed, see $$log" >&2; exit 1; }; \
+	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $$log; then \
+	    echo "t0_path_table: the constraints name objects that do not exist, see $$log" >&2; exit 1; fi; \
+	  cat $(T0_PATH_DIR)/t0_path_table.$$name.txt
