@@ -35,6 +35,8 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export OUTPUT_SIDE_CELLS = g_lane* u_arbiter* u_output* u_counters* u_ecc_error*
 export OUTPUT_SIDE_HEIGHT = 90
+export OUTPUT_STAGE_CELLS = u_output* u_counters.event*
+export OUTPUT_STAGE_SIZE = 30
 
 # PINS
 # Every port group is given its span of an edge by the macro script
