@@ -186,10 +186,10 @@ views: final
 	  case $$corner in SS) libs='$(SLOW_LIB_FILES)';; TT) libs='$(TYPICAL_LIB_FILES)';; FF) libs='$(FAST_LIB_FILES)';; esac; \
 	  CHECKPOINT_IN=$(RESULTS_DIR)/12_final.odb VIEW_CORNER=$$corner LIB_FILES="$$libs" \
 	    ADDITIONAL_LIBS="$(subst _SS.lib,_$$corner.lib,$(ADDITIONAL_LIBS))" \
-	    $(STAGE) views_$$corner layout $(SCRIPTS_DIR)/views.tcl $(RESULTS_DIR)/views/$(LEVEL)_$$corner.lib \
+	    $(STAGE) views_$$corner layout $(SCRIPTS_DIR)/views.tcl $(RESULTS_DIR)/views/$(DESIGN_NAME)_$$corner.lib \
 	    $(RESULTS_DIR)/12_final.odb; \
 	  grep -h "^Views" $(LOG_DIR)/views_$$corner.log; \
-	  test -s $(RESULTS_DIR)/views/$(LEVEL)_$$corner.latency; \
+	  test -s $(RESULTS_DIR)/views/$(DESIGN_NAME)_$$corner.latency; \
 	done
 
 # Timing of the routed layout at both steppings' periods, slow and fast corners, with the cells on failing paths
