@@ -434,7 +434,7 @@ own_ir:
 	  $(addsuffix /report.json,$(filter-out srm_top=%,$(OWN_RUNS)))
 
 # RELEASED LAYOUTS
-# Every final DEF of A0, B0 and C0 that make signoff builds must equal release 1.1's byte for byte
+# Every final DEF of A0 to D1 that make signoff builds must equal release 1.3's byte for byte
 own_released_defs:
 	@scripts/released_defs
 
@@ -722,7 +722,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITION_CORES ?= 6
 # The C0 top's sign-off runs beside D0's partitions and then beside D0's top, each on fewer cores. D1's top,
 # which starts from the D0 top's sign-off run, and T0's top, which is laid out around D0's partitions, run side
-# by side beside D0's own checks. The rebuilt DEFs are compared with the released ones once D0's top is built.
+# by side beside D0's own checks. The rebuilt DEFs are compared with the released ones once D1's top is built.
 SIGNOFF_OVERLAP_CORES ?= 6
 signoff_run = signoff run signoff/$(1).toml $(3) -j $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
 signoff_stepping = \
@@ -761,13 +761,13 @@ signoff:
 	  $(MAKE) --no-print-directory own_checks_c0 || failed="$$failed own_checks_c0"; \
 	  wait $$d0_top || failed="$$failed srm_top_d0"; \
 	  grep "^SIGNOFF" build/signoff/d0_srm_top.log || true; \
-	  $(MAKE) --no-print-directory own_released_defs || failed="$$failed own_released_defs"; \
 	  $(RUN_LEVEL) LEVEL=srm_top d0_timing || failed="$$failed d0_timing/srm_top"; \
 	  $(RUN_LEVEL) LEVEL=srm_top d1_top D1_SIGNOFF_CORES=$(SIGNOFF_OVERLAP_CORES) > build/signoff/d1_srm_top.log 2>&1 & d1_top=$$!; \
 	  $(MAKE) --no-print-directory t0_top T0_CORES=$(SIGNOFF_OVERLAP_CORES) > build/signoff/t0_srm_top.log 2>&1 & t0_top=$$!; \
 	  $(MAKE) --no-print-directory own_checks_d0 || failed="$$failed own_checks_d0"; \
 	  wait $$d1_top || failed="$$failed srm_top_d1"; \
 	  grep "^SIGNOFF" build/signoff/d1_srm_top.log || true; \
+	  $(MAKE) --no-print-directory own_released_defs || failed="$$failed own_released_defs"; \
 	  $(RUN_LEVEL) LEVEL=srm_top d1_timing || failed="$$failed d1_timing/srm_top"; \
 	  $(MAKE) --no-print-directory own_checks_d1 || failed="$$failed own_checks_d1"; \
 	  wait $$t0_top || failed="$$failed srm_top_t0"; \
