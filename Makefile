@@ -720,9 +720,10 @@ handoff_level: views
 # needs theirs. SIGNOFF_FLAGS (such as --record or --release) goes to every run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITION_CORES ?= 6
-# The C0 top's sign-off runs beside D0's partitions and then beside D0's top, each on fewer cores. D1's top,
-# which starts from the D0 top's sign-off run, and T0's top, which is laid out around D0's partitions, run side
-# by side beside D0's own checks. The rebuilt DEFs are compared with the released ones once D1's top is built.
+# The C0 top's sign-off runs beside D0's partitions and then beside D0's top, each on fewer cores. T0's top is
+# laid out around D0's partitions before D1's top starts, since both take D1's sources and synthesis; then D1's
+# top, which starts from the D0 top's sign-off run, and T0's sign-off run side by side beside D0's own checks.
+# The rebuilt DEFs are compared with the released ones once D1's top is built.
 SIGNOFF_OVERLAP_CORES ?= 6
 signoff_run = signoff run signoff/$(1).toml $(3) -j $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
 signoff_stepping = \
@@ -762,8 +763,9 @@ signoff:
 	  wait $$d0_top || failed="$$failed srm_top_d0"; \
 	  grep "^SIGNOFF" build/signoff/d0_srm_top.log || true; \
 	  $(RUN_LEVEL) LEVEL=srm_top d0_timing || failed="$$failed d0_timing/srm_top"; \
+	  $(MAKE) --no-print-directory t0_layout > build/signoff/t0_layout.log 2>&1 || failed="$$failed t0_layout"; \
 	  $(RUN_LEVEL) LEVEL=srm_top d1_top D1_SIGNOFF_CORES=$(SIGNOFF_OVERLAP_CORES) > build/signoff/d1_srm_top.log 2>&1 & d1_top=$$!; \
-	  $(MAKE) --no-print-directory t0_top T0_CORES=$(SIGNOFF_OVERLAP_CORES) > build/signoff/t0_srm_top.log 2>&1 & t0_top=$$!; \
+	  $(MAKE) --no-print-directory t0_signoff T0_CORES=$(SIGNOFF_OVERLAP_CORES) > build/signoff/t0_srm_top.log 2>&1 & t0_top=$$!; \
 	  $(MAKE) --no-print-directory own_checks_d0 || failed="$$failed own_checks_d0"; \
 	  wait $$d1_top || failed="$$failed srm_top_d1"; \
 	  grep "^SIGNOFF" build/signoff/d1_srm_top.log || true; \

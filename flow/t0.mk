@@ -4,7 +4,7 @@
 # sign-off and its own checks read the D0 partitions' runs.
 # ---------------------------------------------------------------------------------------------------------
 
-.PHONY: t0_top t0_figures own_checks_t0 own_scan_shift_t0 handoff_t0
+.PHONY: t0_top t0_layout t0_signoff t0_figures own_checks_t0 own_scan_shift_t0 handoff_t0
 
 T0_DIR = $(CURDIR)/build/srm_top_t0
 T0_SIGNOFF_RUN = build/signoff/srm_top_t0
@@ -12,10 +12,15 @@ T0_PERIOD := 1081.1
 T0_CORES ?= 8
 T0_PARTITION_VIEWS = $(foreach level,srm_xlate srm_lane,$(CURDIR)/build/$(level)_d0/views/$(level))
 
-# Layout, timing, views and pictures, then the sign-off
-t0_top:
+# Layout, timing, views and pictures, then the sign-off. The layout takes D1's synthesis and sources, so make
+# signoff runs it before D1's top, which writes them too, and signs it off beside D1's top.
+t0_top: t0_layout t0_signoff
+
+t0_layout:
 	@$(RUN_LEVEL) LEVEL=srm_top_t0 final timing_routed views pictures congestion_map
 	@$(MAKE) --no-print-directory t0_figures
+
+t0_signoff:
 	@mkdir -p build/signoff
 	@status=0; $(call signoff_run,srm_top_t0,$(T0_CORES)) || status=1; tail -n 1 build/signoff/srm_top_t0.log; exit $$status
 
