@@ -359,8 +359,16 @@ Hand-off views
 Each stepping is handed over with the views below, for every level
 (``srm_top``, ``srm_xlate`` and ``srm_lane``). ``make handoff`` builds them
 from the routed databases into one folder per stepping, with a manifest that
-names each file. D1's folder holds the top alone, since its partitions are
-D0's and are taken from D0's folder.
+names each file. D1's and T0's folders hold the top alone, since their partitions
+are D0's and are taken from D0's folder.
+
+Each top view of a corner is written with the partitions' views of the same
+corner, and the view session stops if a partition is timed by another
+corner's view or by none. Release 1.3's top views did not all meet this: A0's
+TT and FF views were written with the partitions' SS views, and the B0, C0
+and D0 top views with no partition view at all, so those files have no arcs
+at the 190 partition pins among the top's ports. Release 1.4 writes them
+again. The layouts did not change.
 
 .. list-table::
    :header-rows: 1
@@ -382,3 +390,101 @@ D0's and are taken from D0's folder.
      - constraints of the functional and shift modes
 
 The routed databases of every stepping are handed over as well.
+
+T0 derivative
+=============
+
+T0 is D1's function and clocks in a slot 200 um wide and 372 um high, for a
+second NIC chip. Its partitions are D0's, unchanged; only the top is laid out
+again, with its own floorplan, pins, power grid, clock tree, routing and spare
+gates. Its register map, port budgets and resets are D1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - interface
+     - edge
+     - pins
+   * - SACK ingress, append port
+     - west
+     - ``sack_*`` and ``seg_*`` at y = 174.5 to 179.2 um, by translation's
+       input pins
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - west
+     - y = 192.9 to 197.3 um, at the strip's height
+   * - scheduler update
+     - east
+     - ``upd_*`` at y = 178.2 to 239.5 um, beside the output stage
+   * - AXI4-Lite, ``axi_clk``, ``axi_rst_n``
+     - north
+     - x = 131.7 to 198.9 um, over the register interface
+   * - scan chains 6 to 11 and 12 to 17
+     - north
+     - x = 23.1 to 33.7 and 90.3 to 101.0 um, over lanes 0 and 1
+   * - scan chain 36
+     - north
+     - with the AXI4-Lite pins
+   * - scan chains 0 to 5, 18 to 23, 24 to 29
+     - south
+     - x = 23.1 to 29.8, 90.3 to 101.0 and 155.4 to 166.1 um, under
+       translation and lanes 2 and 3
+   * - scan chains 30 to 35
+     - east
+     - y = 262.3 to 365.7 um
+
+Pins are on M4 and M6 on the west and east edges and on M5 and M7 on the
+north and south edges. The partitions stand in two rows of three slots. The
+north row is mirrored about the x axis, so every partition's signal pins face
+the 22.8 um strip between the rows and its scan pins face the nearer edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - origin (um)
+     - orientation
+     - slot
+   * - ``u_lane0``
+     - 4.32, 197.29
+     - MX (DEF ``FS``)
+     - north-west
+   * - ``u_lane1``
+     - 71.568, 197.29
+     - MX
+     - north-middle
+   * - ``u_xlate``
+     - 4.32, 3.32
+     - R0
+     - south-west
+   * - ``u_lane2``
+     - 71.568, 3.32
+     - R0
+     - south-middle
+   * - ``u_lane3``
+     - 136.656, 3.32
+     - R0
+     - south-east
+
+The north-east slot holds the top's output side: the update queues, arbiter,
+output stage, counters and register interface. Every ``upd_ready`` load is
+within 40 um of its pin.
+
+Power. The top's M8 and M9 mesh is laid out again for the outline and reaches
+each partition's M6 supply pins through M7 in both orientations. The bump
+array belongs to the second chip, and T0's drop was computed with bumps at
+A0's pitch over T0's outline: one every 40 um along every other M9 strap of
+each rail, rows 50 um apart (35 bumps a rail). The chip's team must confirm
+that its bump array is at least this dense over the block.
+
+What differs from A0:
+
+- The outline is 200 x 372 um instead of 370 x 200 um. The die-area goal
+  stays 74,500 um², and T0 takes 74,400 um².
+- ``clk``, ``rst_n`` and ``scan_en`` are on the west edge and the scan chains
+  on the north, south and east edges, where A0 has clocks and resets on the
+  north edge and scan on the south edge.
+- The partitions' layouts are D0's. Lanes 0 and 1 are mirrored, and the
+  lanes' reset pins are up to 189 um from ``rst_n`` (A0: about 160 um).
+- T0 has its own clock tree and spare gates (21 groups, 147 cells), in
+  proportion to the top's logic in the strip and the output slot.
