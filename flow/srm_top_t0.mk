@@ -89,11 +89,16 @@ export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_AXI_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_MAX_SLEW = 50
 export CTS_MAX_SKEW = 25
+# Translation is balanced 10 ps early: its port registers arrive up to 28 ps after its mean at SS, and with
+# its pin 6 ps after the reference they stood 32 ps from the design's mean. D0's top, 10 ps early, gave 25 ps.
+export CTS_PARTITION_LEAD = srm_xlate 10.0
 
 # TIMING REPAIR
 # T0 has no faster stepping to leave room for, so setup keeps a margin for the routed wires alone
 export SETUP_SLACK_MARGIN = 30
-export HOLD_SLACK_MARGIN = 8
+# The repair aims 15 ps above the hold uncertainty. It reaches about 8 ps on the AXI inputs at global route, and
+# routing takes 4 to 7 ps of that back; aimed at 8 ps, the routed AXI inputs kept 1.3 ps at FF.
+export HOLD_SLACK_MARGIN = 15
 export HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # ROUTING

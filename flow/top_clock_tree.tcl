@@ -50,17 +50,21 @@ proc pin_arrival {pin} {
   expr {($early + $late) / 2}
 }
 
+# A level may balance a partition a lead earlier (CTS_PARTITION_LEAD, master and ps), where that partition's
+# port registers arrive well after its mean
 set reference [mean_clock_arrival clk slow]
+set leads [expr {[info exists ::env(CTS_PARTITION_LEAD)] ? $::env(CTS_PARTITION_LEAD) : {}}]
 foreach inst [get_cells -filter "is_macro"] {
   set name [get_full_name $inst]
   set master [get_property $inst ref_name]
+  set target [expr {$reference - ([dict exists $leads $master] ? [dict get $leads $master] : 0.0)}]
   set file [open [file join $::env(PARTITION_BUILD) $master views ${master}_SS.latency]]
   set inside [string trim [read $file]]
   close $file
   set latency [expr {[pin_arrival $name/clk] + $inside}]
   set step 0.0
   set added 0
-  while {$latency + $step / 2 < $reference} {
+  while {$latency + $step / 2 < $target} {
     set pin_net [get_full_name [get_nets -of_objects [get_pins $name/clk]]]
     set buffer_name [string map {/ _ . _ [ _ ] _} ${name}_clock_delay]
     set buffer [insert_buffer -buffer_cell $::env(CTS_AXI_DELAY_BUFFER) -net $pin_net -load_pins [list $name/clk] \
@@ -75,7 +79,7 @@ foreach inst [get_cells -filter "is_macro"] {
     incr added
   }
   puts [format "Clock tree: %d delay buffers ahead of %s/clk, %.1f ps with its %.1f ps inside, against %.1f ps at the slow corner" \
-    $added $name $latency $inside $reference]
+    $added $name $latency $inside $target]
 }
 
 save_checkpoint 7_clock_tree
