@@ -4,7 +4,7 @@
 DESIGN_TOP := srm_top
 SYNTH_FROM := d1_synth-srm_top
 SYNTH_NETLIST_FROM = $(CURDIR)/build/srm_top_d1/synth.v
-SDC_LEVEL := srm_top
+SDC_LEVEL := srm_top_t0
 DESIGN_JSON := designs/srm_top_d1.json
 export CLOCK_PERIOD = 1081.1
 PERIODS := 1081.1
