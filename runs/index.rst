@@ -357,6 +357,26 @@ netlists were not kept have no size figure.
      - 0
      - as X1
      - as X1
+   * - T1
+     - ``srm_top_t0``
+     - global route of the two T0 arrangements, path table
+     - +13.4 at 1081.1 (kept), -0.4 (draft)
+     - 0 (kept), -0.8 (draft)
+     - +10.4 FF (kept)
+     - 4 (kept), 3 (draft)
+     - not routed
+     - 9,397 (D1 RTL)
+     -
+   * - T2
+     - ``srm_top_t0``
+     - GDS, whole sign-off, eight rounds
+     - +23.7 at 1081.1
+     - 0
+     - +5.8 FF
+     - 4
+     - 0
+     - 9,397 (D1 RTL)
+     - 14,712
 
 R1 to R3 and R7 rows give the flow's own routed timing; R4, R6 and A0 setup
 at 1219.5 ps and hold come from the whole sign-off runs, setup at 1176.5 ps
@@ -375,6 +395,8 @@ layout), ``d1_d0_eco.rst`` (the D0 stepping; WNS at the C0 period only),
 four steppings with the release bars), ``x1_d1_metal_eco.rst`` (the D1
 stepping; its name keeps it apart from run D1, which built D0),
 ``v4_release.rst`` (the release run of release 1.3, every configuration of the
-five steppings with the release bars).
+five steppings with the release bars), ``t1_t0_floorplan.rst`` (the T0
+arrangements at global route and the path table; flow timing on the layout's
+constraints), ``t2_t0_closure.rst`` (the T0 top's rounds and sign-off).
 ``signoff.csv`` holds the figures of the whole runs, written by
 ``signoff run --record``.
