@@ -15,7 +15,8 @@ come from a reading of the repository after the first sign-off, RV7 and
 RV8 from a reading of release 1.0, and RV9 to RV11 from a reading of release
 1.1. D1 to D4 come from a reading of the plan for stepping D0 (the
 ``ECC_ERROR`` change and spare gates) before its first script. The rows of
-stepping D1 and of release 1.2 are in section Stepping D1.
+stepping D1 and of release 1.2 are in section Stepping D1, those of the T0
+derivative and of release 1.3 in section T0 derivative.
 
 Short names in the last column (workload, append and so on) are runs of the
 top testbench ``srm_tb``. The other entries are runs of the flow, of sign-off,
@@ -437,3 +438,124 @@ release 1.3 is V4.
        specification allows (Derwent-SRM interface, section Resets).
      - D0 bench patch: ``reset_around`` (reset_core run) and
        ``clear_cut_short`` (reset_axi run), in D0's and D1's benches
+
+T0 derivative
+=============
+
+Rows TR1 to TR4 and TL1 to TL4 come from a review of the plan for the T0
+derivative, D1's top laid out again for a 200 x 372 um slot around D0's
+partitions. Rows RV15 to RV17 come from a reading of release 1.3. T0's runs
+are T1 (floorplan and path table) and T2 (closure and sign-off), and the
+release run of release 1.4 is V5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - TR1
+     - In the first draft the north-west slot was empty and the strip held
+       the crossbar, the update queues, the arbiter and the output stage,
+       about 36% of its rows before any repair, against A0's 20%.
+     - serious
+     - The north-east slot holds the output side: update queues, arbiter,
+       output stage, counters and the register interface. The strip keeps
+       the crossbar and the buses within a budget at A0's density. The draft
+       stays as the comparison at global route.
+     - run T1: comparison at global route (same overflow, strip at 60.4%
+       in the draft and 8.5% kept); T0's global route and detailed route
+       in run T2
+   * - TR2
+     - With the counters away from the update pins, the counters' event
+       register, which ``ECC_ERROR`` also reads, would be over 130 um from
+       ``upd_ready``, whose path also drives the output stage's select.
+     - serious
+     - The output stage and the event register are held to a square at the
+       output slot's south-east corner, beside the update pins on the east
+       edge.
+     - run T1 path table: every ``upd_ready`` load within 8.7 to 39.7 um of
+       the pin; port-register arrival in T0's own checks (run T2)
+   * - TR3
+     - With ``rst_n`` on the north edge the farthest partition reset pin is
+       at least 255 um away, and mirrored north-row lanes have their scan pins
+       about 370 um from scan ports on the south edge, against shares of
+       108.1 ps (reset) and 54.1 ps (scan).
+     - serious
+     - ``clk`` and ``rst_n`` enter on the west edge at the strip's height, and
+       each chain's ports sit on the edge over its partition's scan pins. A
+       path table from the D0 views replaces the plan's estimate, and the
+       layout holds the lanes' reset paths to the share.
+     - run T1 path table: reset 51.9 to 84.5 ps routed against 108.1 ps.
+       Open: a ``scan_in`` path takes 58.4 ps against 54.1 ps, since its hold
+       buffers are slow at SS. Flat timing in both modes passes (run T2)
+   * - TR4
+     - The floorplan checks held every top to a 2:1 outline, a north strip of
+       23.7 um and R0 partitions, and walked channels by x, so T0 fails them.
+     - serious
+     - Both floorplan checks take a target set by level. T0's holds the
+       outline within 200 x 372 um, two rows with the north row MX and the
+       south row R0, channels within each row, and each port group on its
+       edge. A0 to D1 keep their targets.
+     - ``check_floorplan-srm_top_t0``, ``own_floorplan_t0`` and
+       ``test_floorplan_t0`` (an R0 north row, a 201 um outline, pins on the
+       wrong edges, a wide channel, one row), in T0's own checks
+   * - TL1
+     - The east and west margins left about 0.24 um of rows after the core
+       margin and keep-out.
+     - minor
+     - The channels and margins beside the partitions hold no rows and carry
+       no signal pin. The north and south bands keep four rows for the scan
+       nets' repair (Derwent-SRM plan, section T0 outline).
+     - ``own_floorplan_t0``; band densities in run T2
+   * - TL2
+     - Spares spread evenly would sit in the empty rows of the output slot.
+     - minor
+     - Spare groups follow the top's cell area after global placement, in
+       20 um bins.
+     - run T2: 21 groups, 2 in the strip and 19 in the output slot
+   * - TL3
+     - The shift mode could be timed at the functional period.
+     - minor
+     - Shift is timed at its own 10 ns period, as in the other steppings.
+     - T0's sign-off and flat timing in the shift mode (run T2)
+   * - TL4
+     - The second chip's bump array is not known.
+     - minor
+     - T0's sign-off takes bumps at A0's pitch over its outline, and the
+       integration notes say so.
+     - ``signoff/srm_top_t0.toml`` power sources (``scripts/bump_sources``);
+       Derwent-SRM integration notes, section T0 derivative
+   * - RV15
+     - Release 1.3's D0 top views read no partition view, and neither did
+       B0's and C0's. A0's TT and FF top views read the partitions' SS views,
+       so A0's FF clock-to-output at ``sack_ready`` was 446.7 ps where the FF
+       views give 277.7 ps. Only D1's views were right.
+     - serious
+     - Every view session takes the partitions' views of its own corner, and
+       the view scripts stop when a partition is timed by another corner's
+       view or by none. Release 1.4 writes the views again; no layout
+       changes.
+     - ``test_view_corners`` (the FF session on SS views and on none must
+       stop), in T0's own checks; hand-off of release 1.4 (run V5)
+   * - RV16
+     - Run X1's hand-made mutant with ``STATUS[2]`` inverted was stopped
+       after 14 minutes of compiling and never run.
+     - moderate
+     - The mutant is a committed patch, run in the simulator against D1's
+       bench. All 12 runs fail on it (``STATUS 00000085 after reset``), and
+       the unchanged copy passes. The long compile did not recur, and its
+       cause was not found, since its command and log were not kept.
+     - ``test_d1_bench_mutant``
+   * - RV17
+     - The specification's reason for what a clearing write cut short by
+       ``axi_rst_n`` does was loose.
+     - minor
+     - Derwent-SRM interface, section Resets, now gives the mechanism that
+       run X1 found: the clear acts exactly when both of the write's
+       transfers were taken at edges that sampled ``axi_rst_n`` high. Both
+       outcomes stay allowed.
+     - D0 bench patch ``clear_cut_short`` (reset_axi run)
