@@ -377,6 +377,16 @@ netlists were not kept have no size figure.
      - 0
      - 9,397 (D1 RTL)
      - 14,712
+   * - V5
+     - all
+     - release 1.4: clean clone of a7cf4f3, make signoff with the release bars, 3 h 7 min
+     - as X1, T2, D1 and C1
+     -
+     -
+     - 0
+     - 0
+     - as T2
+     - as T2
 
 R1 to R3 and R7 rows give the flow's own routed timing; R4, R6 and A0 setup
 at 1219.5 ps and hold come from the whole sign-off runs, setup at 1176.5 ps
@@ -397,6 +407,8 @@ stepping; its name keeps it apart from run D1, which built D0),
 ``v4_release.rst`` (the release run of release 1.3, every configuration of the
 five steppings with the release bars), ``t1_t0_floorplan.rst`` (the T0
 arrangements at global route and the path table; flow timing on the layout's
-constraints), ``t2_t0_closure.rst`` (the T0 top's rounds and sign-off).
+constraints), ``t2_t0_closure.rst`` (the T0 top's rounds and sign-off),
+``v5_release.rst`` (the release run of release 1.4, every configuration of the
+six steppings with the release bars).
 ``signoff.csv`` holds the figures of the whole runs, written by
 ``signoff run --record``.

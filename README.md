@@ -24,28 +24,29 @@ copies of the frozen files. D1 and T0 have only top configurations,
 
 ## Status
 
-The current release is 1.3, commit 0cd9b7c (tag v1.3), recorded as run V4
-([runs/v4_release.rst](runs/v4_release.rst)). Release 1.4 adds T0, which
-signs off in run T2 (SIGNOFF PASS, every own check passing), and rewrites
-the top views of A0, B0, C0 and D0, whose partition views were of the wrong
-corner or missing. Its whole release run from a clean clone is run V5.
+The current release is 1.4, commit a7cf4f3 (tag v1.4), recorded as run V5
+([runs/v5_release.rst](runs/v5_release.rst)): one whole `make signoff` with
+the release bars from a clean clone of that commit. The A0 to D1 DEFs equal
+release 1.3's byte for byte, and T0's equals run T2's. Release 1.4 adds T0
+and rewrites the top views of A0, B0, C0 and D0, whose partition views were
+of the wrong corner or missing in release 1.3.
 
-Signed off, with SIGNOFF PASS under the release bars (run V4):
+Signed off, with SIGNOFF PASS under the release bars, every own check passing:
 
 - A0 at all three levels
 - C0's lane and translation
 - D0 at all three levels
-- D1 (the top; its partitions are D0's)
+- D1 and T0 (tops; their partitions are D0's)
 
 Not signed off:
 
 - B0 at all three levels and the C0 top. Their rounds found no failing path
   and changed nothing, and the sign-off command's frozen check stops on such
-  a round ("frozen.start is the final layout itself", for B0 also with
+  a round ("frozen.start is the final layout itself", again in run V5 with
   signoff 1.6d). `signoff/pending` lists this on `tool:` rows. Every other
   check passes, and the instance diff and the equivalence proof stand in.
 
-Releases 1.0 (c8c04cb), 1.1 (66bfbc5) and 1.2 (2e0e6a5) are runs V1 to V3. Every run is
+Releases 1.0 (c8c04cb), 1.1 (66bfbc5), 1.2 (2e0e6a5) and 1.3 (0cd9b7c) are runs V1 to V4. Every run is
 listed in [runs/index.rst](runs/index.rst).
 
 ## Targets
@@ -66,7 +67,7 @@ listed in [runs/index.rst](runs/index.rst).
 | static IR drop (sums) | 3% per rail, 1.0% per partition and 2.0% at the top | 1.84%, 1.92% | 1.89%, 1.97% | 2.00%, 2.08% | as C0 | as D0 | 1.96%, 2.04% (top 1.53%) |
 | cells | 112,000 first estimated, 65,964 in the corrected plan | 66,182 synthesized | A0's | A0's | top 9,414 synthesized | top 9,397 synthesized | as D1 |
 | instances changed | at most 4% per level | base layout | 0 | 226 / 20 / 0 | spares 1.45% / 1.47% / 1.46%, top patch 128 cells | 0 cells, 5 rewired | new top, 21 spare groups (1.36%) |
-| sign-off verdict | SIGNOFF PASS | PASS | frozen row open (`tool:`) | PASS, PASS, top frozen row open | PASS | PASS | PASS (run T2) |
+| sign-off verdict | SIGNOFF PASS | PASS (V5) | frozen row open (`tool:`) | PASS, PASS, top frozen row open | PASS (V5) | PASS (V5) | PASS (T2, V5) |
 Three figures in a cell are lane / translation / top; IR sums are top plus
 translation or lane. The columns come from runs A0 (commit 9ae9b21), E1
 (8e46d06), C1 (11042a2), D1 (the D0 ECO, rebuilt in V3), X1 (the D1 ECO,
