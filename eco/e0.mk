@@ -1,0 +1,316 @@
+# ---------------------------------------------------------------------------------------------------------
+# E0 STEPPING
+# Every SRAM clock gated by its chip enable, by ECO on the routed D0 partitions at D1's clocks. The tops are
+# D1's and T0's layouts as released, signed off again with the E0 partitions. The RTL copy, build/e0/src, is
+# D1's with the wrapper patch of eco/e0.
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: e0_sources
+
+E0_SRC := build/e0/src
+E0_PATCHES := $(D1_PATCHES) $(wildcard eco/e0/*.patch)
+
+# The copy is written anew only when a frozen file or a patch changed, so its dates follow its content
+e0_sources:
+	@rm -rf $(E0_SRC).new; mkdir -p $(E0_SRC).new
+	@cp -r rtl tb model $(E0_SRC).new/
+	@for patch in $(E0_PATCHES); do \
+	  patch --quiet --no-backup-if-mismatch -d $(E0_SRC).new -p1 < $$patch \
+	    || { echo "$$patch does not apply to the frozen files with the patches before it" >&2; exit 1; }; done
+	@if [ -d $(E0_SRC) ] && diff -r -q $(E0_SRC) $(E0_SRC).new > /dev/null; then rm -rf $(E0_SRC).new; \
+	  echo "e0_sources: $(E0_SRC) unchanged"; \
+	else rm -rf $(E0_SRC); mv $(E0_SRC).new $(E0_SRC); echo "e0_sources: $(E0_SRC) written"; fi
+
+# ---------------------------------------------------------------------------------------------------------
+# MACRO PATHS
+# Every path into and out of each SRAM and each gate's enable path, one timer session a corner and mode, on a
+# layout and the parasitics of its sign-off run: setup at SS, hold at FF
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: e0_paths
+
+E0_DIR = $(CURDIR)/build/$(LEVEL)_e0
+E0_PATH_STAGE ?= d0
+E0_PATH_DB_d0 = $(CURDIR)/build/$(LEVEL)_d0/4_final.odb
+E0_PATH_RUN_d0 = $(CURDIR)/build/signoff/$(LEVEL)_d0
+E0_PATH_DB ?= $(or $(E0_PATH_DB_$(E0_PATH_STAGE)),$(E0_DIR)/$(E0_PATH_STAGE).odb)
+E0_PATH_RUN ?= $(or $(E0_PATH_RUN_$(E0_PATH_STAGE)),$(CURDIR)/build/signoff/$(LEVEL)_e0_$(E0_PATH_STAGE))
+E0_PATH_CORES ?= 4
+E0_PATH_PARASITICS ?= $(E0_PATH_RUN)/parasitics/%.spef
+
+e0_paths:
+	@mkdir -p $(E0_DIR)/reports $(E0_DIR)/logs
+	@for scene in SS:func SS:shift FF:func FF:shift; do \
+	  IFS=: read corner mode <<< "$$scene"; \
+	  case $$corner in SS) libs='$(SLOW_LIB_FILES)';; FF) libs='$(FAST_LIB_FILES)';; esac; \
+	  parasitics=$(subst %,$$corner,$(E0_PATH_PARASITICS)); \
+	  test -s $$parasitics || { echo "no sign-off parasitics $$parasitics" >&2; exit 1; }; \
+	  RESULTS_DIR=$(E0_DIR) LOG_DIR=$(E0_DIR)/logs REPORTS_DIR=$(E0_DIR)/reports NUM_CORES=$(E0_PATH_CORES) \
+	    CLOCK_PERIOD=$(D0_PERIOD) LIB_FILES="$$libs" CORNERS= SDC_MODE=$$mode \
+	    SDC_FILE=$(CURDIR)/constraints/$(LEVEL).$$mode.sdc CHECKPOINT_IN=$(E0_PATH_DB) E0_PARASITICS=$$parasitics \
+	    E0_PATH_TABLE=$(E0_DIR)/reports/paths_$(E0_PATH_STAGE)_$${corner}_$$mode.tsv E0_PATH_CORNER=$$corner \
+	    $(STAGE) paths_$(E0_PATH_STAGE)_$${corner}_$$mode layout $(CURDIR)/eco/e0_paths.tcl \
+	    $(E0_DIR)/reports/paths_$(E0_PATH_STAGE)_$${corner}_$$mode.tsv $(E0_PATH_DB) $$parasitics || exit 1; \
+	  grep -h "^E0 paths" $(E0_DIR)/logs/paths_$(E0_PATH_STAGE)_$${corner}_$$mode.log; \
+	done
+
+# ---------------------------------------------------------------------------------------------------------
+# E0 LAYOUTS
+# One gate a macro on the routed D0 partition, in sites that fillers held. Every wire of D0 is held while
+# only the nets that the gates changed are routed, in a scratch session from the DEF, and their wiring is
+# spliced into the patched DEF, as D0's spares were (Timing ECO steppings, D0 spare gates).
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: e0_gates e0_route e0_fill e0_final e0_gds
+
+E0_START = $(CURDIR)/build/$(LEVEL)_d0/4_final
+E0_START_RUN = $(CURDIR)/build/signoff/$(LEVEL)_d0
+E0_GATE_CELL ?= ICGx2_ASAP7_75t_L
+E0_GATE_PIN_CELL ?= ICGx5_ASAP7_75t_L
+E0_GATE_PIN_TAPS ?=
+E0_GATE_MACROS ?=
+E0_CORES ?= 4
+E0_ENV = RESULTS_DIR=$(E0_DIR) LOG_DIR=$(E0_DIR)/logs REPORTS_DIR=$(E0_DIR)/reports CLOCK_PERIOD=$(D0_PERIOD) \
+  NUM_CORES=$(E0_CORES)
+
+e0_gates:
+	@case $(LEVEL) in srm_lane|srm_xlate) ;; *) echo "E0 gates the partitions' SRAMs: LEVEL is srm_lane or srm_xlate" >&2; exit 1;; esac
+	@$(E0_ENV) CHECKPOINT_IN=$(E0_START).odb E0_GATE_CELL=$(E0_GATE_CELL) E0_GATE_PIN_CELL=$(E0_GATE_PIN_CELL) \
+	  E0_GATE_PIN_TAPS="$(E0_GATE_PIN_TAPS)" \
+	  E0_GATE_MACROS="$(E0_GATE_MACROS)" E0_GATE_FREE_TRACKS=3 \
+	  $(STAGE) 1_gates layout $(CURDIR)/eco/e0_gates.tcl $(E0_DIR)/1_gates.odb $(E0_START).odb
+	@grep -h "^E0 gates" $(E0_DIR)/logs/1_gates.log
+
+e0_route: e0_gates
+	@$(E0_ENV) HELD_DEF=$(E0_DIR)/1_gates.def HELD_LEFS= \
+	  $(STAGE) 2_held_route layout $(CURDIR)/eco/route_held.tcl $(E0_DIR)/2_held_route.def $(E0_DIR)/1_gates.def
+	@grep -h "^Held route" $(E0_DIR)/logs/2_held_route.log
+	@eco/splice_nets $(E0_DIR)/1_gates.def $(E0_DIR)/2_held_route.def $(E0_DIR)/2_spliced.def \
+	  --report $(E0_DIR)/reports/spliced_nets.txt | tee $(E0_DIR)/reports/splice.txt
+	@$(E0_ENV) SPLICED_DEF=$(E0_DIR)/2_spliced.def HELD_ATTRIBUTES=$(E0_DIR)/1_gates_attributes.tcl HELD_LEFS= \
+	  $(STAGE) 2_route layout $(CURDIR)/eco/read_routed.tcl $(E0_DIR)/2_route.odb $(E0_DIR)/2_spliced.def \
+	  $(E0_DIR)/1_gates_attributes.tcl
+	@grep -h "^Routed" $(E0_DIR)/logs/2_route.log
+
+e0_fill: e0_route
+	@$(E0_ENV) CHECKPOINT_IN=$(E0_DIR)/2_route.odb \
+	  $(STAGE) 3_fill layout $(CURDIR)/eco/fill.tcl $(E0_DIR)/3_fill.odb $(E0_DIR)/2_route.odb
+
+e0_final: e0_fill
+	@$(E0_ENV) CHECKPOINT_IN=$(E0_DIR)/3_fill.odb CORNERS="$(ROUTE_CORNERS)" \
+	  $(STAGE) 4_final layout $(CURDIR)/eco/final.tcl $(E0_DIR)/4_final.odb $(E0_DIR)/3_fill.odb
+	@grep -h "^Timing\|^ECO" $(E0_DIR)/logs/4_final.log
+
+e0_gds: e0_final
+	@key=$$(cat $(E0_DIR)/4_final.def $(SCRIPTS_DIR)/gds_merge.py | sha256sum | cut -d' ' -f1); \
+	if [ -s $(E0_DIR)/4_final.gds ] && [ "$$(cat $(E0_DIR)/4_final_gds.key 2>/dev/null)" = "$$key" ]; then \
+	  echo "gds: inputs unchanged, kept $(E0_DIR)/4_final.gds"; \
+	else \
+	  rm -f $(E0_DIR)/4_final.gds $(E0_DIR)/4_final_gds.key; \
+	  $(KLAYOUT) -r $(SCRIPTS_DIR)/gds_merge.py -rd def_file=$(E0_DIR)/4_final.def -rd gds=$(E0_DIR)/4_final.gds \
+	    -rd top=$(DESIGN_NAME) -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES)" \
+	    -rd cells="$(GDS_FILES)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(E0_DIR)/logs/4_gds.log 2>&1 \
+	    || { tail -5 $(E0_DIR)/logs/4_gds.log; exit 1; }; \
+	  echo "$$key" > $(E0_DIR)/4_final_gds.key; \
+	  tail -1 $(E0_DIR)/logs/4_gds.log; \
+	fi
+
+# ---------------------------------------------------------------------------------------------------------
+# THE E0 RTL
+# Its synthesis, with the same script as A0's, is what each partition's ECO is proved against. Nothing of it is
+# placed.
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: e0_synth
+
+E0_FILES = $(shell jq -r '.files[]' designs/$(LEVEL)_e0.json)
+
+e0_synth: e0_sources
+	@RESULTS_DIR=$(E0_DIR) LOG_DIR=$(E0_DIR)/logs REPORTS_DIR=$(E0_DIR)/reports CLOCK_PERIOD=$(D0_PERIOD) \
+	  VERILOG_FILES="$(E0_FILES)" \
+	  $(STAGE) synth synthesis $(SYNTH_SCRIPT) $(E0_DIR)/synth.v $(E0_FILES) $(LIB_FILES) $(ADDITIONAL_LIBS)
+	@scripts/cell_counts $(E0_DIR)/synth.v > $(E0_DIR)/reports/synth_cells.txt
+	@echo "$(LEVEL) E0: $$(tr '\n' ' ' < $(E0_DIR)/reports/synth_cells.txt)"
+
+# ---------------------------------------------------------------------------------------------------------
+# TRIAL
+# One lane macro and one translation macro gated, timed and priced by the sign-off's power check before the
+# other gates go in (E0 stepping, expected figure)
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: e0_trial
+
+E0_TRIAL_MACRO_srm_lane := g_bank[1].u_bank.g_macro[1].u_sram.u_macro
+E0_TRIAL_MACRO_srm_xlate := u_store.g_slot[7].u_ring.u_macro
+E0_TRIAL_DIR = $(E0_DIR)/trial
+
+e0_trial:
+	@$(MAKE) --no-print-directory e0_gds E0_DIR=$(E0_TRIAL_DIR) E0_GATE_MACROS="$(E0_TRIAL_MACRO_$(LEVEL))"
+	@$(MAKE) --no-print-directory e0_paths E0_DIR=$(E0_TRIAL_DIR) E0_PATH_STAGE=trial \
+	  E0_PATH_DB=$(E0_TRIAL_DIR)/4_final.odb E0_PATH_PARASITICS=$(E0_TRIAL_DIR)/4_final_%.spef
+	@signoff run signoff/$(LEVEL)_e0.toml --only power -D e0_dir=$(patsubst $(CURDIR)/%,%,$(E0_TRIAL_DIR)) \
+	  -j $(E0_CORES) --out build/signoff/$(LEVEL)_e0_trial > build/signoff/$(LEVEL)_e0_trial.log 2>&1 \
+	  || { tail -5 build/signoff/$(LEVEL)_e0_trial.log; exit 1; }
+	@grep -h "^figures\|^SIGNOFF" build/signoff/$(LEVEL)_e0_trial.log
+
+# ---------------------------------------------------------------------------------------------------------
+# A PARTITION'S E0 LAYOUT
+# Layout, changes against D0, sign-off, then the views that the tops take and the path tables before and after.
+# The taps follow the D0 path table: a gate ahead of the macro's leaf buffer costs a chip-enable path about
+# 45 to 57 ps at SS and the macro's input hold about 13 ps at FF; one at the macro's pin costs the enable about
+# 17 ps and the hold about 21 ps. Translation's slots 0, 1 and 3 have the hold margin and not the enable margin
+# for the first, so they take the second (E0 trial, run records).
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: e0_instance_diff e0_wiring e0_signoff e0_views e0_timing e0_partition
+
+E0_GATE_PIN_TAPS_srm_xlate := u_store.g_slot[0].u_ring.u_macro u_store.g_slot[1].u_ring.u_macro \
+  u_store.g_slot[3].u_ring.u_macro
+E0_LAYOUT = E0_GATE_PIN_TAPS="$(E0_GATE_PIN_TAPS_$(LEVEL))"
+E0_SIGNOFF_RUN = $(CURDIR)/build/signoff/$(LEVEL)_e0
+
+# The gates and their tie-free inputs are the only instances added; none may move or resize a D0 cell
+e0_instance_diff:
+	@$(MAKE) --no-print-directory e0_final $(E0_LAYOUT)
+	@scripts/instance_diff --limit 0.2 $(E0_START).def $(E0_DIR)/4_final.def > $(E0_DIR)/reports/instance_diff.txt \
+	  || { cat $(E0_DIR)/reports/instance_diff.txt; echo "$(LEVEL): E0 changes more than its gates" >&2; exit 1; }
+	@cat $(E0_DIR)/reports/instance_diff.txt
+
+# Every wire of D0 is kept but for the nets that the gates changed. Of the clock nets, exactly each gate's input
+# net and its macro's old clock net may change, and only the gated nets are new.
+e0_wiring:
+	@$(MAKE) --no-print-directory e0_final $(E0_LAYOUT)
+	@scripts/net_wiring $(E0_START).def $(E0_DIR)/4_final.def --changed $(E0_DIR)/reports/e0_nets.txt \
+	  --report $(E0_DIR)/reports/net_wiring_nets.txt | tee $(E0_DIR)/reports/net_wiring.txt
+	@scripts/clock_wiring $(E0_START).def $(E0_DIR)/4_final.def \
+	  $$(sed 's/^/--allow /' $(E0_DIR)/reports/e0_clock_allowed.txt) $$(sed 's/^/--new /' $(E0_DIR)/reports/e0_clock_new.txt) \
+	  | tee $(E0_DIR)/reports/clock_wiring.txt
+
+E0_SIGNOFF_CORES ?= $(SIGNOFF_PARTITION_CORES)
+e0_signoff: e0_sources
+	@$(MAKE) --no-print-directory e0_gds $(E0_LAYOUT)
+	@$(MAKE) --no-print-directory e0_synth
+	@mkdir -p build/signoff
+	@signoff run signoff/$(LEVEL)_e0.toml -j $(E0_SIGNOFF_CORES) --out build/signoff/$(LEVEL)_e0 $(SIGNOFF_FLAGS) \
+	  > build/signoff/$(LEVEL)_e0.log 2>&1 || { grep -A3 "^FAIL\|^ERROR" build/signoff/$(LEVEL)_e0.log; tail -n 1 build/signoff/$(LEVEL)_e0.log; exit 1; }
+	@tail -n 1 build/signoff/$(LEVEL)_e0.log
+
+# As D0's, from the parasitics of the level's E0 sign-off run, which must have judged the E0 DEF as it is now
+e0_views:
+	@judged=$$(jq -r '.inputs["$(patsubst $(CURDIR)/%,%,$(E0_DIR))/4_final.def"] // empty' $(E0_SIGNOFF_RUN)/report.json 2>/dev/null || true); \
+	  if [ -z "$$judged" ] || [ "$$judged" != "$$(sha256sum < $(E0_DIR)/4_final.def | cut -d' ' -f1)" ]; then \
+	    echo "the sign-off run in $(E0_SIGNOFF_RUN) did not judge $(E0_DIR)/4_final.def as it is now" >&2; exit 1; fi
+	@for corner in $(VIEW_CORNERS); do \
+	  case $$corner in SS) libs='$(SLOW_LIB_FILES)';; TT) libs='$(TYPICAL_LIB_FILES)';; FF) libs='$(FAST_LIB_FILES)';; esac; \
+	  parasitics=$(E0_SIGNOFF_RUN)/parasitics/$$corner.spef; \
+	  test -s $$parasitics || { echo "no sign-off parasitics $$parasitics" >&2; exit 1; }; \
+	  $(E0_ENV) CHECKPOINT_IN=$(E0_DIR)/4_final.odb VIEW_CORNER=$$corner LIB_FILES="$$libs" VIEW_PARASITICS=$$parasitics \
+	    ADDITIONAL_LIBS= $(STAGE) views_$$corner layout $(CURDIR)/eco/views.tcl $(E0_DIR)/views/$(LEVEL)_$$corner.lib \
+	    $(E0_DIR)/4_final.odb $$parasitics; \
+	  grep -h "^Views" $(E0_DIR)/logs/views_$$corner.log; \
+	  test -s $(E0_DIR)/views/$(LEVEL)_$$corner.latency; \
+	done
+
+# The path tables of D0 and E0, each on its layout and the parasitics of its sign-off run
+e0_timing:
+	@$(MAKE) --no-print-directory e0_paths E0_PATH_STAGE=d0
+	@$(MAKE) --no-print-directory e0_paths E0_PATH_STAGE=e0 E0_PATH_DB=$(E0_DIR)/4_final.odb E0_PATH_RUN=$(E0_SIGNOFF_RUN)
+
+# Only a passing sign-off gives views. SIGNOFF_FLAGS (such as --record) goes to the run.
+e0_partition:
+	@case $(LEVEL) in srm_lane|srm_xlate) ;; *) echo "e0_partition is for srm_lane and srm_xlate" >&2; exit 1;; esac
+	@$(MAKE) --no-print-directory e0_instance_diff e0_wiring
+	@$(MAKE) --no-print-directory e0_signoff
+	@$(MAKE) --no-print-directory e0_views e0_timing
+
+# ---------------------------------------------------------------------------------------------------------
+# THE TOPS WITH THE E0 PARTITIONS
+# D1's and T0's tops as released, merged with the E0 partitions' GDS and signed off on their runs and views.
+# Their DEFs are compared with release 1.4's by own_released_defs. The tops' power takes each partition's
+# figure from its [power] table, which must equal the partition run's power_mw.
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: e0_top_gds e0_power_table e0_top e0_t0
+
+E0_PARTITIONS := srm_xlate srm_lane
+E0_PARTITION_LEFS = $(foreach level,$(E0_PARTITIONS),$(CURDIR)/build/$(level)_e0/views/$(level).lef)
+E0_PARTITION_GDS = $(foreach level,$(E0_PARTITIONS),$(CURDIR)/build/$(level)_e0/4_final.gds)
+E0_TOP_DEF_srm_top_e0 := build/srm_top_d1/4_final.def
+E0_TOP_DEF_srm_top_t0_e0 := build/srm_top_t0/12_final.def
+E0_TOP_GDS_srm_top_e0 := build/srm_top_e0/4_final.gds
+E0_TOP_GDS_srm_top_t0_e0 := build/srm_top_t0_e0/12_final.gds
+E0_TOP_CORES ?= 7
+
+# $(1): the top's configuration name
+e0_merge = \
+  def=$(E0_TOP_DEF_$(1)); gds=$(E0_TOP_GDS_$(1)); mkdir -p $$(dirname $$gds)/logs; \
+  test -s $$def || { echo "no released top DEF $$def" >&2; exit 1; }; \
+  key=$$(cat $$def $(E0_PARTITION_GDS) $(E0_PARTITION_LEFS) $(SCRIPTS_DIR)/gds_merge.py | sha256sum | cut -d' ' -f1); \
+  if [ -s $$gds ] && [ "$$(cat $$gds.key 2>/dev/null)" = "$$key" ]; then echo "gds: inputs unchanged, kept $$gds"; \
+  else \
+    rm -f $$gds $$gds.key; \
+    $(KLAYOUT) -r $(SCRIPTS_DIR)/gds_merge.py -rd def_file=$(CURDIR)/$$def -rd gds=$(CURDIR)/$$gds -rd top=srm_top \
+      -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES) $(E0_PARTITION_LEFS)" \
+      -rd cells="$(GDS_FILES) $(E0_PARTITION_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+      > $$(dirname $$gds)/logs/gds.log 2>&1 || { tail -5 $$(dirname $$gds)/logs/gds.log; exit 1; }; \
+    echo "$$key" > $$gds.key; tail -1 $$(dirname $$gds)/logs/gds.log; \
+  fi
+
+# Each partition's figure in a top's [power] table against its E0 run's power_mw, to the table's 0.01 mW
+e0_power_table = \
+  for level in $(E0_PARTITIONS); do \
+    run=build/signoff/$${level}_e0/report.json; test -s $$run || { echo "no E0 run of $$level" >&2; exit 1; }; \
+    measured=$$(jq -r '.figures.power_mw' $$run); \
+    stated=$$(sed -n "s/^macro_mw\.$$level = //p" signoff/$(1).toml); \
+    test "$$(printf '%.2f' $$measured)" = "$$(printf '%.2f' $$stated)" \
+      || { echo "FAIL  signoff/$(1).toml states $$level at $$stated mW, its E0 run measured $$measured mW" >&2; exit 1; }; \
+    echo "PASS  $(1) power table: $$level $$stated mW, as its E0 run"; \
+  done
+
+e0_top_gds:
+	@$(call e0_merge,srm_top_e0)
+	@$(call e0_merge,srm_top_t0_e0)
+
+e0_power_table:
+	@$(call e0_power_table,srm_top_e0)
+	@$(call e0_power_table,srm_top_t0_e0)
+
+e0_top: e0_top_gds e0_power_table
+	@mkdir -p build/signoff
+	@status=0; $(call signoff_run,srm_top_e0,$(E0_TOP_CORES)) || status=1; tail -n 1 build/signoff/srm_top_e0.log; exit $$status
+
+e0_t0: e0_top_gds e0_power_table
+	@mkdir -p build/signoff
+	@status=0; $(call signoff_run,srm_top_t0_e0,$(E0_TOP_CORES)) || status=1; tail -n 1 build/signoff/srm_top_t0_e0.log; exit $$status
+
+# ---------------------------------------------------------------------------------------------------------
+# CLOCK SLEW
+# Every clock pin, SRAMs and clock gates too, in both modes at each corner of a level's sign-off run, on its
+# layout and that run's parasitics. The limit is the sign-off's clock-pin slew at TT, held at every corner.
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: own_clock_slew
+
+SLEW_LIMIT_PS := 60
+SLEW_DB ?= $(E0_DIR)/4_final.odb
+SLEW_RUN ?= $(E0_SIGNOFF_RUN)
+SLEW_DIR ?= $(OWN_DIR)/clock_slew/$(LEVEL)
+SLEW_CORNERS := SS TT FF
+
+own_clock_slew:
+	@mkdir -p $(SLEW_DIR)
+	@test -s $(SLEW_DB) || { echo "FAIL  clock slew: no database $(SLEW_DB)" >&2; exit 1; }
+	@status=0; for corner in $(SLEW_CORNERS); do for mode in func shift; do \
+	  case $$corner in SS) libs='$(SLOW_LIB_FILES)';; TT) libs='$(TYPICAL_LIB_FILES)';; FF) libs='$(FAST_LIB_FILES)';; esac; \
+	  case $(LEVEL) in srm_top*) views="$(foreach level,srm_xlate srm_lane,$(SLEW_VIEWS)/$(level)_$$corner.lib)";; *) views=;; esac; \
+	  parasitics=$(SLEW_RUN)/parasitics/$$corner.spef; \
+	  test -s $$parasitics || { echo "FAIL  clock slew: no parasitics $$parasitics"; status=1; continue; }; \
+	  log=$(SLEW_DIR)/$${corner}_$$mode.log; \
+	  CHECKPOINT_IN=$(SLEW_DB) LIB_FILES="$$libs" ADDITIONAL_LIBS="$$views" CORNERS= SDC_MODE=$$mode \
+	    SDC_FILE=$(CURDIR)/constraints/$(SDC_LEVEL).$$mode.sdc CLOCK_PERIOD=$(D0_PERIOD) NUM_CORES=4 \
+	    SLEW_PARASITICS=$$parasitics SLEW_CORNER=$$corner SLEW_LIMIT_PS=$(SLEW_LIMIT_PS) \
+	    SLEW_REPORT=$(SLEW_DIR)/$${corner}_$${mode}_sram.txt $(PNR) $(CURDIR)/scripts/clock_slew.tcl > $$log 2>&1 \
+	    || { tail -3 $$log; echo "FAIL  clock slew $$corner $$mode: the timer stopped, see $$log"; status=1; continue; }; \
+	  grep -E '^(Clock slew|PASS|FAIL)' $$log || { echo "FAIL  clock slew $$corner $$mode: no result in $$log"; status=1; }; \
+	  grep -q '^PASS' $$log || status=1; \
+	done; done; exit $$status
