@@ -11,6 +11,8 @@ include formal/mutants.mk
 include eco/d0.mk
 include eco/d1.mk
 include flow/t0.mk
+include eco/e0.mk
+include eco/e0_pulse.mk
 
 LEVELS := srm_lane srm_xlate srm_top
 LEVEL ?= srm_lane
