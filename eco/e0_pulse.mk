@@ -54,7 +54,7 @@ SRAM_PULSE_GATE_srm_xlate := \u_append.u_path.u_gate.u_icg
 # Copies netlist $(1) to $(2) with pin $(3) of gate $(5) on the constant $(4), and fails unless exactly one line
 # changed
 sram_pulse_tie = \
-  GATE='$(5)' awk -v pin=$(3) -v value="$(4)" 'index($$0, " " ENVIRON["GATE"] " (") { inside = 1 } \
+  GATE='$(5)' awk -v pin=$(3) -v value="$(4)" 'index($$0, " " ENVIRON["GATE"] " ") { inside = 1 } \
     inside { sub("[.]" pin "[(][^()]*[)]", "." pin "(" value ")") } { print } inside && /;/ { inside = 0 }' \
     $(1) > $(2); \
   test "$$(diff $(1) $(2) | grep -c '^>')" = 1 || { echo "the tie of $(5) $(3) did not change one line" >&2; exit 1; }
