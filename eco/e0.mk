@@ -314,3 +314,15 @@ own_clock_slew:
 	  grep -E '^(Clock slew|PASS|FAIL)' $$log || { echo "FAIL  clock slew $$corner $$mode: no result in $$log"; status=1; }; \
 	  grep -q '^PASS' $$log || status=1; \
 	done; done; exit $$status
+
+# PICTURE OF THE LANE
+# The gates and the leaf buffers of their macros highlighted; the zoom covers the second bank's gates
+.PHONY: e0_pictures
+E0_PICTURE_AREA ?= 14 158 46 172
+e0_pictures:
+	@mkdir -p $(E0_DIR)/pictures
+	@PICTURE_DEF=$(E0_DIR)/4_final.def PICTURE_FILE=$(E0_DIR)/pictures/e0_lane.png \
+	  PICTURE_ZOOM=$(E0_DIR)/pictures/e0_lane_gates.png PICTURE_AREA="$(E0_PICTURE_AREA)" \
+	  $(PICTURE_GUI) $(CURDIR)/eco/e0_picture.tcl > $(E0_DIR)/logs/e0_picture.log 2>&1 \
+	  || { tail -5 $(E0_DIR)/logs/e0_picture.log; exit 1; }
+	@ls $(E0_DIR)/pictures/e0_lane*.png
