@@ -811,11 +811,11 @@ check_early:
 check_function_d0: d0_sources
 	signoff run signoff/srm_top_d0.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_function_d0
 
-check: check_function check_function_d0 check_function_d1
+check: check_function check_function_d0 check_function_d1 check_function_e0
 	@$(RUN_LEVEL) LEVEL=srm_lane ci
 	@$(RUN_LEVEL) LEVEL=srm_lane -o global_place equivalence
 	@$(MAKE) --no-print-directory xcheck
-	@$(MAKE) --no-print-directory check_early
+	@$(MAKE) --no-print-directory check_early check_early_e0
 	@$(MAKE) --no-print-directory test_check_floorplan test_equivalence test_xcheck test_patch_netlist
 
 .PHONY: clean

@@ -67,8 +67,10 @@ E0_START = $(CURDIR)/build/$(LEVEL)_d0/4_final
 E0_START_RUN = $(CURDIR)/build/signoff/$(LEVEL)_d0
 E0_GATE_CELL ?= ICGx2_ASAP7_75t_L
 E0_GATE_PIN_CELL ?= ICGx5_ASAP7_75t_L
-E0_GATE_PIN_TAPS ?=
+E0_GATE_BUFFER_TAPS ?=
 E0_GATE_MACROS ?=
+E0_HOLD_CELL := BUFx2_ASAP7_75t_R
+E0_HOLD_PADS ?=
 E0_CORES ?= 4
 E0_ENV = RESULTS_DIR=$(E0_DIR) LOG_DIR=$(E0_DIR)/logs REPORTS_DIR=$(E0_DIR)/reports CLOCK_PERIOD=$(D0_PERIOD) \
   NUM_CORES=$(E0_CORES)
@@ -76,8 +78,8 @@ E0_ENV = RESULTS_DIR=$(E0_DIR) LOG_DIR=$(E0_DIR)/logs REPORTS_DIR=$(E0_DIR)/repo
 e0_gates:
 	@case $(LEVEL) in srm_lane|srm_xlate) ;; *) echo "E0 gates the partitions' SRAMs: LEVEL is srm_lane or srm_xlate" >&2; exit 1;; esac
 	@$(E0_ENV) CHECKPOINT_IN=$(E0_START).odb E0_GATE_CELL=$(E0_GATE_CELL) E0_GATE_PIN_CELL=$(E0_GATE_PIN_CELL) \
-	  E0_GATE_PIN_TAPS="$(E0_GATE_PIN_TAPS)" \
-	  E0_GATE_MACROS="$(E0_GATE_MACROS)" E0_GATE_FREE_TRACKS=3 \
+	  E0_GATE_BUFFER_TAPS="$(E0_GATE_BUFFER_TAPS)" \
+	  E0_GATE_MACROS="$(E0_GATE_MACROS)" E0_HOLD_CELL=$(E0_HOLD_CELL) E0_HOLD_PADS="$(E0_HOLD_PADS)" \
 	  $(STAGE) 1_gates layout $(CURDIR)/eco/e0_gates.tcl $(E0_DIR)/1_gates.odb $(E0_START).odb
 	@grep -h "^E0 gates" $(E0_DIR)/logs/1_gates.log
 
@@ -145,7 +147,7 @@ E0_TRIAL_MACRO_srm_xlate := u_store.g_slot[7].u_ring.u_macro
 E0_TRIAL_DIR = $(E0_DIR)/trial
 
 e0_trial:
-	@$(MAKE) --no-print-directory e0_gds E0_DIR=$(E0_TRIAL_DIR) E0_GATE_MACROS="$(E0_TRIAL_MACRO_$(LEVEL))"
+	@$(MAKE) --no-print-directory e0_gds $(E0_LAYOUT) E0_DIR=$(E0_TRIAL_DIR) E0_GATE_MACROS="$(E0_TRIAL_MACRO_$(LEVEL))"
 	@$(MAKE) --no-print-directory e0_paths E0_DIR=$(E0_TRIAL_DIR) E0_PATH_STAGE=trial \
 	  E0_PATH_DB=$(E0_TRIAL_DIR)/4_final.odb E0_PATH_PARASITICS=$(E0_TRIAL_DIR)/4_final_%.spef
 	@signoff run signoff/$(LEVEL)_e0.toml --only power -D e0_dir=$(patsubst $(CURDIR)/%,%,$(E0_TRIAL_DIR)) \
@@ -156,17 +158,20 @@ e0_trial:
 # ---------------------------------------------------------------------------------------------------------
 # A PARTITION'S E0 LAYOUT
 # Layout, changes against D0, sign-off, then the views that the tops take and the path tables before and after.
-# The taps follow the D0 path table: a gate ahead of the macro's leaf buffer costs a chip-enable path about
-# 45 to 57 ps at SS and the macro's input hold about 13 ps at FF; one at the macro's pin costs the enable about
-# 17 ps and the hold about 21 ps. Translation's slots 0, 1 and 3 have the hold margin and not the enable margin
-# for the first, so they take the second (E0 trial, run records).
+# A gate at the macro's pin, behind the macro's own leaf buffer, changes no clock net that another sink shares,
+# and costs the macro's input hold about 21 ps at FF and its chip-enable path about 17 ps at SS. A gate ahead of
+# the leaf buffer costs the hold about 13 ps and the enable 45 to 57 ps, and reroutes the buffer's input net,
+# which other sinks share. So every gate goes at the pin but where the macro's input hold margin at FF is under
+# D0's worst hold plus 21 ps: the lane's second bank and translation's slots 6 and 7 (runs E1 and E2).
 # ---------------------------------------------------------------------------------------------------------
 
 .PHONY: e0_instance_diff e0_wiring e0_signoff e0_views e0_timing e0_partition
 
-E0_GATE_PIN_TAPS_srm_xlate := u_store.g_slot[0].u_ring.u_macro u_store.g_slot[1].u_ring.u_macro \
-  u_store.g_slot[3].u_ring.u_macro
-E0_LAYOUT = E0_GATE_PIN_TAPS="$(E0_GATE_PIN_TAPS_$(LEVEL))"
+E0_GATE_BUFFER_TAPS_srm_lane := g_bank[1].u_bank.g_macro[0].u_sram.u_macro g_bank[1].u_bank.g_macro[1].u_sram.u_macro
+E0_GATE_BUFFER_TAPS_srm_xlate := u_store.g_slot[4].u_ring.u_macro u_store.g_slot[5].u_ring.u_macro \
+  u_store.g_slot[6].u_ring.u_macro u_store.g_slot[7].u_ring.u_macro
+E0_HOLD_PADS_srm_lane := in_word[15]:D
+E0_LAYOUT = E0_GATE_BUFFER_TAPS="$(E0_GATE_BUFFER_TAPS_$(LEVEL))" E0_HOLD_PADS="$(E0_HOLD_PADS_$(LEVEL))"
 E0_SIGNOFF_RUN = $(CURDIR)/build/signoff/$(LEVEL)_e0
 
 # The gates and their tie-free inputs are the only instances added; none may move or resize a D0 cell
@@ -302,7 +307,7 @@ own_clock_slew:
 	@test -s $(SLEW_DB) || { echo "FAIL  clock slew: no database $(SLEW_DB)" >&2; exit 1; }
 	@status=0; for corner in $(SLEW_CORNERS); do for mode in func shift; do \
 	  case $$corner in SS) libs='$(SLOW_LIB_FILES)';; TT) libs='$(TYPICAL_LIB_FILES)';; FF) libs='$(FAST_LIB_FILES)';; esac; \
-	  case $(LEVEL) in srm_top*) views="$(foreach level,srm_xlate srm_lane,$(SLEW_VIEWS)/$(level)_$$corner.lib)";; *) views=;; esac; \
+	  case $(LEVEL) in srm_top*) views="$(foreach level,srm_xlate srm_lane,$(subst %,$(subst srm_,,$(level)),$(SLEW_VIEWS))/$(level)_$$corner.lib)";; *) views=;; esac; \
 	  parasitics=$(SLEW_RUN)/parasitics/$$corner.spef; \
 	  test -s $$parasitics || { echo "FAIL  clock slew: no parasitics $$parasitics"; status=1; continue; }; \
 	  log=$(SLEW_DIR)/$${corner}_$$mode.log; \
@@ -326,3 +331,96 @@ e0_pictures:
 	  $(PICTURE_GUI) $(CURDIR)/eco/e0_picture.tcl > $(E0_DIR)/logs/e0_picture.log 2>&1 \
 	  || { tail -5 $(E0_DIR)/logs/e0_picture.log; exit 1; }
 	@ls $(E0_DIR)/pictures/e0_lane*.png
+
+# ---------------------------------------------------------------------------------------------------------
+# CI
+# The E0 copy's design and bench groups at the top and the partitions' design groups, and the early runs of
+# the four E0 levels: the partitions on the synthesis of the E0 RTL, the tops on D1's with A0's partition views
+# standing in, whose ports are the same
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: check_function_e0 check_early_e0
+
+check_function_e0: e0_sources
+	signoff run signoff/srm_top_e0.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_function_e0
+	signoff run signoff/srm_lane_e0.toml --only design -j $(SIGNOFF_CORES) --out build/signoff/ci_design_srm_lane_e0
+	signoff run signoff/srm_xlate_e0.toml --only design -j $(SIGNOFF_CORES) --out build/signoff/ci_design_srm_xlate_e0
+
+check_early_e0: e0_sources
+	@for level in srm_lane srm_xlate; do $(RUN_LEVEL) LEVEL=$$level e0_synth || exit 1; \
+	  signoff run signoff/$${level}_e0.toml --early build/$${level}_e0/synth.v -j $(SIGNOFF_CORES) \
+	    --out build/signoff/ci_early_$${level}_e0 || exit 1; done
+	@$(RUN_LEVEL) LEVEL=srm_top d1_synth
+	@for top in srm_top_e0 srm_top_t0_e0; do \
+	  signoff run signoff/$$top.toml --early build/srm_top_d1/synth.v -D lane_views=build/srm_lane/views \
+	    -D xlate_views=build/srm_xlate/views -j $(SIGNOFF_CORES) --out build/signoff/ci_early_$$top || exit 1; done
+
+# ---------------------------------------------------------------------------------------------------------
+# E0 OWN CHECKS
+# D1's and T0's own checks with the E0 partitions, in both chips: flat timing at the D1 period in both modes at
+# SS and FF with the port registers' arrival, the IR-drop sums, SLVT, scan shift through every chain, the
+# four-state run, the clock slew at every clock pin. Then the partitions' changes against D0, the SRAM pulse
+# check and its failing inputs, the clock-wiring check's failing input, and the released DEFs.
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: own_checks_e0 own_chip_e0 own_scan_shift_e0 xcheck_e0 test_e0_checks
+
+E0_PARTITION_RUNS = srm_xlate=build/signoff/srm_xlate_e0 srm_lane=build/signoff/srm_lane_e0
+E0_CHIPS := d1:srm_top_e0:build/srm_top_d1/4_final t0:srm_top_t0_e0:build/srm_top_t0/12_final
+
+# One chip: $(E0_CHIP) is d1 or t0
+E0_CHIP ?= d1
+E0_CHIP_RUN = build/signoff/$(word 2,$(subst :, ,$(filter $(E0_CHIP):%,$(E0_CHIPS))))
+E0_CHIP_TOP = $(word 3,$(subst :, ,$(filter $(E0_CHIP):%,$(E0_CHIPS))))
+own_chip_e0:
+	@failed=""; for check in own_flat_timing own_clock_latency own_ir; do \
+	  $(MAKE) --no-print-directory $$check -o own_levels OWN_PERIOD=$(D0_PERIOD) \
+	    OWN_RUNS="srm_top=$(E0_CHIP_RUN) $(E0_PARTITION_RUNS)" OWN_IR_MHZ=925 OWN_DIR=$(OWN_DIR)/e0_$(E0_CHIP) \
+	    OWN_EXPORT_DIR=$(OWN_EXPORT_DIR) || failed="$$failed $$check"; done; \
+	  scripts/slvt_share srm_lane build/srm_lane_e0/4_final.def srm_xlate build/srm_xlate_e0/4_final.def \
+	    srm_top $(E0_CHIP_TOP).def || failed="$$failed own_slvt"; \
+	  $(MAKE) --no-print-directory own_scan_shift_e0 || failed="$$failed own_scan_shift_e0"; \
+	  $(RUN_LEVEL) LEVEL=srm_top own_clock_slew SLEW_DB=$(CURDIR)/$(E0_CHIP_TOP).odb SLEW_RUN=$(CURDIR)/$(E0_CHIP_RUN) \
+	    SLEW_VIEWS=$(CURDIR)/build/srm_%_e0/views SLEW_DIR=$(OWN_DIR)/clock_slew/e0_$(E0_CHIP) \
+	    || failed="$$failed own_clock_slew"; \
+	  if [ -n "$$failed" ]; then echo "E0 own checks of the $(E0_CHIP) chip failed:$$failed" >&2; exit 1; fi
+
+own_scan_shift_e0:
+	@mkdir -p $(OWN_DIR)/e0_$(E0_CHIP)/scan_shift
+	@for database in srm_top:$(E0_CHIP_TOP) srm_xlate:build/srm_xlate_e0/4_final srm_lane:build/srm_lane_e0/4_final; do \
+	  level=$${database%%:*}; base=$${database#*:}; \
+	  CHECKPOINT_IN=$(CURDIR)/$$base.odb NETLIST_OUT=$(OWN_DIR)/e0_$(E0_CHIP)/scan_shift/$$level.v \
+	    $(PNR) scripts/write_netlist.tcl > $(OWN_DIR)/e0_$(E0_CHIP)/scan_shift/$$level.log 2>&1 \
+	    || { tail -5 $(OWN_DIR)/e0_$(E0_CHIP)/scan_shift/$$level.log; exit 1; }; \
+	  echo "$$level: netlist of $$base.odb"; done
+	@$(SCAN_SHIFT) srm_top_e0_$(E0_CHIP) srm_top $(addprefix $(OWN_DIR)/e0_$(E0_CHIP)/scan_shift/,srm_top.v srm_xlate.v srm_lane.v)
+
+xcheck_e0: e0_sources
+	@XCHECK_DESIGN=$(CURDIR)/designs/srm_top_e0.json XCHECK_BENCH=$(E0_SRC)/tb/srm_xcheck_tb.sv $(XCHECK) e0_top
+
+# The clock-wiring comparison must stop when one allowed net is left out and when a new clock net is not
+# expected
+test_e0_checks:
+	@mkdir -p $(CURDIR)/build/srm_lane_e0/tests
+	@allowed=$$(sed 1d build/srm_lane_e0/reports/e0_clock_allowed.txt | sed 's/^/--allow /'); \
+	  left_out=$$(head -1 build/srm_lane_e0/reports/e0_clock_allowed.txt); \
+	  $(call own_expect_failure,scripts/clock_wiring build/srm_lane_d0/4_final.def build/srm_lane_e0/4_final.def $$allowed \
+	    $$(sed 's/^/--new /' build/srm_lane_e0/reports/e0_clock_new.txt),build/srm_lane_e0/tests/left_out.log,clock_wiring,\
+	    clock.net.$$left_out:)
+	@$(call own_expect_failure,scripts/clock_wiring build/srm_lane_d0/4_final.def build/srm_lane_e0/4_final.def \
+	  $$(sed 's/^/--allow /' build/srm_lane_e0/reports/e0_clock_allowed.txt) \
+	  $$(sed 1d build/srm_lane_e0/reports/e0_clock_new.txt | sed 's/^/--new /'),build/srm_lane_e0/tests/unexpected.log,\
+	  clock_wiring,new.clock.net.*not.expected)
+
+own_checks_e0:
+	@failed=""; \
+	  for chip in d1 t0; do $(MAKE) --no-print-directory own_chip_e0 E0_CHIP=$$chip || failed="$$failed own_chip_e0/$$chip"; done; \
+	  for level in srm_lane srm_xlate; do \
+	    $(RUN_LEVEL) LEVEL=$$level -o e0_final e0_instance_diff e0_wiring $(E0_LAYOUT) || failed="$$failed e0_changes/$$level"; \
+	    $(RUN_LEVEL) LEVEL=$$level own_clock_slew || failed="$$failed own_clock_slew/$$level"; done; \
+	  $(MAKE) --no-print-directory xcheck_e0 || failed="$$failed xcheck_e0"; \
+	  $(MAKE) --no-print-directory own_sram_pulse || failed="$$failed own_sram_pulse"; \
+	  $(MAKE) --no-print-directory test_e0_pulse || failed="$$failed test_e0_pulse"; \
+	  $(MAKE) --no-print-directory test_e0_checks || failed="$$failed test_e0_checks"; \
+	  $(MAKE) --no-print-directory own_released_defs || failed="$$failed own_released_defs"; \
+	  if [ -n "$$failed" ]; then echo "E0 own checks failed:$$failed" >&2; exit 1; fi

@@ -62,8 +62,9 @@ proc nearest_scan_net {x y} {
 }
 
 # SHAPES NEAR THE ROWS
-# A window with a signal shape on the pin layer or the cut above it is left out, and it needs free tracks of the
-# lowest routing layer, as the spare gates do
+# A window with a signal shape on the pin layer or the cut above it is left out, as for the spare gates. Every
+# track of the lowest routing layer over it must be free too: a gate has four pins to reach, and with a held
+# wire over it the router shorted one of them.
 set pin_layer [$tech findLayer M1]
 set cut_layer [$pin_layer getUpperLayer]
 set route_layer [$tech findLayer $::env(MIN_ROUTING_LAYER)]
@@ -115,15 +116,15 @@ proc overlaps {shapes x0 y0 x1 y1} {
   }
   return 0
 }
-proc free_tracks {x0 y x1} {
+proc taken_tracks {x0 y x1} {
   global tracks route_shapes spacing half_width row_height
-  set free 0
+  set taken 0
   foreach track $tracks {
     if {$track <= $y || $track >= $y + $row_height} continue
-    if {![overlaps $route_shapes [expr {$x0 - $spacing}] [expr {$track - $half_width - $spacing}] \
-        [expr {$x1 + $spacing}] [expr {$track + $half_width + $spacing}]]} { incr free }
+    if {[overlaps $route_shapes [expr {$x0 - $spacing}] [expr {$track - $half_width - $spacing}] \
+        [expr {$x1 + $spacing}] [expr {$track + $half_width + $spacing}]]} { incr taken }
   }
-  return $free
+  return $taken
 }
 
 # FREE RUNS
@@ -173,7 +174,7 @@ proc nearest_window {px py taken} {
     set x1 [expr {$x + $width}]
     if {[overlaps $taken $x $y $x1 [expr {$y + $row_height}]]} continue
     if {[overlaps $low_shapes $x $y $x1 [expr {$y + $row_height}]]} continue
-    if {[free_tracks $x $y $x1] < $::env(E0_GATE_FREE_TRACKS)} continue
+    if {[taken_tracks $x $y $x1]} continue
     return $candidate
   }
   error "no free window for a gate near ([expr {$px / 1000.0}], [expr {$py / 1000.0}])"
@@ -200,9 +201,9 @@ foreach macro $macros {
     error "[$macro getName] is clocked by [[$leaf_inst getMaster] getName], not by a leaf buffer of its own"
   }
 
-  # Where the gate goes and which pin it takes over. A macro named in E0_GATE_PIN_TAPS takes its gate at its
-  # pin, behind the leaf buffer; the others ahead of the leaf buffer.
-  set tap [expr {[string map {\\ ""} [$macro getName]] in [split $::env(E0_GATE_PIN_TAPS)] ? "pin" : "buffer"}]
+  # Where the gate goes and which pin it takes over. A macro named in E0_GATE_BUFFER_TAPS takes its gate ahead
+  # of its leaf buffer, the others at their pin, behind the leaf buffer.
+  set tap [expr {[string map {\\ ""} [$macro getName]] in [split $::env(E0_GATE_BUFFER_TAPS)] ? "buffer" : "pin"}]
   set gate_master $gate_masters($tap)
   set width [$gate_master getWidth]
   switch $tap {
@@ -258,6 +259,49 @@ foreach macro $macros {
   incr index
 }
 close $report
+
+# HOLD PADS
+# A register input whose hold margin the gates took is padded by a buffer in its own free window, with the pin
+# moved to the buffer's output. A register is named as in the RTL, without the cell's suffix.
+set pad_master [$db findMaster $::env(E0_HOLD_CELL)]
+if {$pad_master eq "NULL"} { error "no hold pad master $::env(E0_HOLD_CELL)" }
+set pads 0
+foreach name $::env(E0_HOLD_PADS) {
+  if {![regexp {^(.*):([^:]+)$} $name -> register pin_name]} { error "hold pad $name is not REGISTER:PIN" }
+  set inst ""
+  foreach candidate [$block getInsts] {
+    set plain [string map {\\ ""} [$candidate getName]]
+    if {$plain eq $register || [string first "$register\$" $plain] == 0} { lappend inst $candidate }
+  }
+  if {[llength $inst] != 1} { error "hold pad $name matches [llength $inst] instances" }
+  set load [$inst findITerm $pin_name]
+  if {$load eq "NULL" || ![$load isInputSignal]} { error "$name is not an input pin" }
+  set net [$load getNet]
+  set width [$pad_master getWidth]
+  set box [$inst getBBox]
+  lassign [nearest_window [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $taken] \
+    distance x y members
+  lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $row_height}]]
+  foreach filler $members {
+    set filler_box [$filler getBBox]
+    if {[$filler_box xMin] < $x + $width && [$filler_box xMax] > $x} { odb::dbInst_destroy $filler }
+  }
+  set pad [odb::dbInst_create $block $pad_master e0_hold_pad_$pads]
+  $pad setOrient [dict get $row_orient $y]
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  set padded [odb::dbNet_create $block e0_hold_net_$pads]
+  $load disconnect
+  $load connect $padded
+  foreach iterm [$pad getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $net } elseif {[$iterm isOutputSignal]} { $iterm connect $padded }
+  }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend changed_nets [$net getName] [$padded getName]
+  puts [format "E0 hold pad: %s before %s, %.2f um away" [$pad getName] $name [expr {$distance / $micron}]]
+  incr pads
+}
+
 global_connect
 check_placement -verbose
 
@@ -270,7 +314,7 @@ close $file
 set file [open $::env(REPORTS_DIR)/e0_clock_new.txt w]
 foreach name [lsort -unique $new_clock_nets] { puts $file $name }
 close $file
-puts "E0 gates: $index gates, [llength [lsort -unique $changed_nets]] nets to route"
+puts "E0 gates: $index gates, $pads hold pads, [llength [lsort -unique $changed_nets]] nets to route"
 
 # SUPPLY RULES AND DONT_TOUCH MARKS, which the DEF does not carry
 set file [open $::env(RESULTS_DIR)/1_gates_attributes.tcl w]

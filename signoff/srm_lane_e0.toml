@@ -21,13 +21,14 @@ uncertainty_ns = [0.008, 0.0366]     # as A0: hold 8 ps, setup 3% of the A0 peri
 
 # FROZEN D0 LAYOUT
 # E0 adds one clock gate a macro in sites that fillers held, and routes only the nets that the gates changed.
+# Each SRAM's clock then comes through its gate, which the logic item names by the SRAM.
 # The gates change the clock tree, so clock_tree is not kept: the clock-wiring comparison against D0 stands in,
 # and allows exactly each gate's input net, the macro's old clock net and the gated net.
 [frozen]
 start = "build/srm_lane_d0/4_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
-except = ["*.u_sram.u_gate.u_icg"]
-reason = "E0 is an ECO on the routed D0 layout that adds one integrated clock gate a macro (named after the wrapper's gate, u_gate), enabled by the macro's chip enable, to stop the SRAM's clock in idle cycles; no start cell moves"
+except = ["g_bank*.u_sram.u_macro"]
+reason = "E0 is an ECO on the routed D0 layout that adds one integrated clock gate a macro (u_gate.u_icg, after the wrapper), enabled by the macro's chip enable, to stop the SRAM's clock in idle cycles; so each SRAM listed here is clocked through its gate, and no start cell moves"
 
 # MODES
 [[mode]]

@@ -7,6 +7,9 @@ period = "1081.1"
 # The E0 partitions' sign-off runs, which the levels check reads and whose power the top takes
 lane_run = "build/signoff/srm_lane_e0"
 xlate_run = "build/signoff/srm_xlate_e0"
+# The partitions' views; CI, which builds no E0 partition, gives A0's to the early run, whose ports are the same
+lane_views = "build/srm_lane_e0/views"
+xlate_views = "build/srm_xlate_e0/views"
 
 # D1's top as released, with the E0 partitions in its GDS. E0 changes no RTL of the top, so the synthesis of the
 # D1 RTL stands.
@@ -47,16 +50,16 @@ sdc = ["constraints/srm_top.shift.sdc"]
 # PARTITIONS, FROM THEIR E0 LAYOUTS
 [[macro]]
 name = "srm_xlate"
-lef = "build/srm_xlate_e0/views/srm_xlate.lef"
+lef = "$xlate_views/srm_xlate.lef"
 gds = "build/srm_xlate_e0/4_final.gds"
-lib = { slow = "build/srm_xlate_e0/views/srm_xlate_SS.lib", typical = "build/srm_xlate_e0/views/srm_xlate_TT.lib", fast = "build/srm_xlate_e0/views/srm_xlate_FF.lib" }
+lib = { slow = "$xlate_views/srm_xlate_SS.lib", typical = "$xlate_views/srm_xlate_TT.lib", fast = "$xlate_views/srm_xlate_FF.lib" }
 report = "$xlate_run/report.json"
 
 [[macro]]
 name = "srm_lane"
-lef = "build/srm_lane_e0/views/srm_lane.lef"
+lef = "$lane_views/srm_lane.lef"
 gds = "build/srm_lane_e0/4_final.gds"
-lib = { slow = "build/srm_lane_e0/views/srm_lane_SS.lib", typical = "build/srm_lane_e0/views/srm_lane_TT.lib", fast = "build/srm_lane_e0/views/srm_lane_FF.lib" }
+lib = { slow = "$lane_views/srm_lane_SS.lib", typical = "$lane_views/srm_lane_TT.lib", fast = "$lane_views/srm_lane_FF.lib" }
 report = "$lane_run/report.json"
 
 # SRAMS INSIDE THE PARTITIONS
