@@ -709,75 +709,198 @@ handoff_level: views
 
 # ---------------------------------------------------------------------------------------------------------
 # SIGN-OFF
-# Every level from its checkout to GDS and views, the partitions first since the top is built on their views
-# and its levels check reads their runs; then the machine's sign-off of each level and the own checks. A
-# failing level does not stop the others; the target fails at the end.
+# Every level from its checkout to GDS and views, the machine's sign-off of each level and the own checks, one
+# step a target. A step starts once the steps whose files it reads are done, so two make jobs run independent
+# steps side by side. A failing step stops only the steps that need it, and make signoff names every step that
+# failed or did not run, then fails. The release is run as
+#   make -j2 -k signoff SIGNOFF_FLAGS=--release
 # ---------------------------------------------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff signoff.start
 
-# A0 is built and signed off first, then B0's rounds run on the A0 databases and their sign-off runs, then
-# C0's rounds, each partition's rounds in order with the two partitions side by side. The partitions of a
-# stepping are signed off side by side, each on half the cores, and its top after them, since the top's run
-# needs theirs. SIGNOFF_FLAGS (such as --record or --release) goes to every run.
+# CORES AND MEMORY
+# Each sign-off run takes 7 cores, so two jobs keep the machine at about 15 threads and at most two top runs,
+# as release 1.4 ran them in its 48 GB (run V5). A third top run may not fit, so make signoff refuses -j3 and
+# above. Without -j the steps run one at a time, and SIGNOFF_TOP_CORES=14 then suits the top runs. The layout
+# steps keep the flow's own thread counts, which are part of each stage's inputs.
 SIGNOFF_FLAGS ?=
-SIGNOFF_PARTITION_CORES ?= 6
-# The C0 top's sign-off runs beside D0's partitions and then beside D0's top, each on fewer cores. T0's top is
-# laid out around D0's partitions before D1's top starts, since both take D1's sources and synthesis; then D1's
-# top, which starts from the D0 top's sign-off run, and T0's sign-off run side by side beside D0's own checks.
-# The rebuilt DEFs are compared with the released ones once D1's top is built.
-SIGNOFF_OVERLAP_CORES ?= 6
-signoff_run = signoff run signoff/$(1).toml $(3) -j $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
-signoff_stepping = \
-  $(call signoff_run,srm_lane$(1),$(SIGNOFF_PARTITION_CORES)) & lane=$$!; \
-  $(call signoff_run,srm_xlate$(1),$(SIGNOFF_PARTITION_CORES)) & xlate=$$!; \
-  wait $$lane || failed="$$failed srm_lane$(1)"; \
-  wait $$xlate || failed="$$failed srm_xlate$(1)"; \
-  $(call signoff_run,srm_top$(1),$(SIGNOFF_CORES),$(2)) || failed="$$failed srm_top$(1)"; \
-  tail -qn 1 $(foreach level,srm_lane srm_xlate srm_top,build/signoff/$(level)$(1).log)
-signoff:
-	@$(RUN_LEVEL) LEVEL=srm_lane views timing_routed pictures
-	@$(RUN_LEVEL) LEVEL=srm_xlate views timing_routed pictures
-	@$(RUN_LEVEL) LEVEL=srm_top final timing_routed pictures
-	@mkdir -p build/signoff
-	@failed=""; \
-	  $(call signoff_stepping,); \
-	  $(RUN_LEVEL) LEVEL=srm_top eco || failed="$$failed eco"; \
-	  $(call signoff_stepping,_b0,$(B0_SIGNOFF_VARS)); \
-	  $(RUN_LEVEL) LEVEL=srm_lane c0_partition NUM_CORES=6 > build/signoff/c0_srm_lane.log 2>&1 & lane=$$!; \
-	  $(RUN_LEVEL) LEVEL=srm_xlate c0_partition NUM_CORES=6 > build/signoff/c0_srm_xlate.log 2>&1 & xlate=$$!; \
-	  wait $$lane || failed="$$failed srm_lane_c0"; \
-	  wait $$xlate || failed="$$failed srm_xlate_c0"; \
-	  cat build/signoff/c0_srm_lane.log build/signoff/c0_srm_xlate.log | grep "^SIGNOFF" || true; \
-	  $(RUN_LEVEL) LEVEL=srm_top eco STEPPING=c0 ROUND=1 || failed="$$failed eco_c0"; \
-	  $(call signoff_run,srm_top_c0,$(SIGNOFF_OVERLAP_CORES),$(C0_SIGNOFF_VARS)) & c0_top=$$!; \
-	  $(RUN_LEVEL) LEVEL=srm_lane d0_partition SIGNOFF_PARTITION_CORES=4 > build/signoff/d0_srm_lane.log 2>&1 & lane=$$!; \
-	  $(RUN_LEVEL) LEVEL=srm_xlate d0_partition SIGNOFF_PARTITION_CORES=4 > build/signoff/d0_srm_xlate.log 2>&1 & xlate=$$!; \
-	  wait $$lane || failed="$$failed srm_lane_d0"; \
-	  wait $$xlate || failed="$$failed srm_xlate_d0"; \
-	  cat build/signoff/d0_srm_lane.log build/signoff/d0_srm_xlate.log | grep "^SIGNOFF" || true; \
-	  $(RUN_LEVEL) LEVEL=srm_top d0_top D0_TOP_CORES=$(SIGNOFF_OVERLAP_CORES) > build/signoff/d0_srm_top.log 2>&1 & d0_top=$$!; \
-	  $(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
-	  $(MAKE) --no-print-directory own_checks_b0 || failed="$$failed own_checks_b0"; \
-	  wait $$c0_top || failed="$$failed srm_top_c0"; \
-	  tail -qn 1 build/signoff/srm_top_c0.log; \
-	  $(MAKE) --no-print-directory own_checks_c0 || failed="$$failed own_checks_c0"; \
-	  wait $$d0_top || failed="$$failed srm_top_d0"; \
-	  grep "^SIGNOFF" build/signoff/d0_srm_top.log || true; \
-	  $(RUN_LEVEL) LEVEL=srm_top d0_timing || failed="$$failed d0_timing/srm_top"; \
-	  $(MAKE) --no-print-directory t0_layout > build/signoff/t0_layout.log 2>&1 || failed="$$failed t0_layout"; \
-	  $(RUN_LEVEL) LEVEL=srm_top d1_top D1_SIGNOFF_CORES=$(SIGNOFF_OVERLAP_CORES) > build/signoff/d1_srm_top.log 2>&1 & d1_top=$$!; \
-	  $(MAKE) --no-print-directory t0_signoff T0_CORES=$(SIGNOFF_OVERLAP_CORES) > build/signoff/t0_srm_top.log 2>&1 & t0_top=$$!; \
-	  $(MAKE) --no-print-directory own_checks_d0 || failed="$$failed own_checks_d0"; \
-	  wait $$d1_top || failed="$$failed srm_top_d1"; \
-	  grep "^SIGNOFF" build/signoff/d1_srm_top.log || true; \
-	  $(MAKE) --no-print-directory own_released_defs || failed="$$failed own_released_defs"; \
-	  $(RUN_LEVEL) LEVEL=srm_top d1_timing || failed="$$failed d1_timing/srm_top"; \
-	  $(MAKE) --no-print-directory own_checks_d1 || failed="$$failed own_checks_d1"; \
-	  wait $$t0_top || failed="$$failed srm_top_t0"; \
-	  grep "^SIGNOFF" build/signoff/t0_srm_top.log || true; \
-	  $(MAKE) --no-print-directory own_checks_t0 || failed="$$failed own_checks_t0"; \
-	  if [ -n "$$failed" ]; then echo "signoff failed:$$failed" >&2; exit 1; fi
+SIGNOFF_PARTITION_CORES ?= 7
+SIGNOFF_TOP_CORES ?= 7
+ifneq ($(filter signoff signoff.%,$(MAKECMDGOALS)),)
+ifneq ($(filter-out -j1 -j2,$(filter -j%,$(MAKEFLAGS))),)
+$(error make signoff runs at most two jobs (-j2), since a third top run may not fit in memory)
+endif
+endif
+
+# SIGNOFF_FLAGS (such as --record or --release) goes to every run
+signoff_command = signoff run signoff/$(1).toml $(3) -j $(2) --out build/signoff/$(1) $(SIGNOFF_FLAGS)
+signoff_run = $(signoff_command) > build/signoff/$(1).log 2>&1
+
+# STEPS
+# A step runs its command, $(1), into build/signoff/STEP.log and leaves its state in SIGNOFF_STATES: passed,
+# failed, "signoff FAIL" or "not run". A run that ends in SIGNOFF FAIL, in its log $(2), has still written the
+# run that later steps read, so they go on. The B0 runs and the C0 top's stop on frozen, and the own checks
+# after them must still run. The step's own make runs serially, as one job of make signoff.
+SIGNOFF_STATES := build/signoff/steps
+SIGNOFF_STEP_FLAGS = $(filter-out -j% --jobserver-auth=% --jobserver-fds=%,$(MAKEFLAGS))
+signoff_step = \
+  name=$(patsubst signoff.%,%,$@); state=$(SIGNOFF_STATES)/$$name; log=build/signoff/$$name.log; \
+  for step in $(patsubst signoff.%,%,$^); do \
+    case "$$(cat $(SIGNOFF_STATES)/$$step 2>/dev/null)" in passed|"signoff FAIL") ;; \
+      *) echo "not run, after $$step" > $$state; echo "$$name: not run, after $$step"; exit 0;; esac; \
+  done; \
+  echo running > $$state; echo "$$name: started"; \
+  if (export MAKEFLAGS='$(SIGNOFF_STEP_FLAGS)'; $(1)) > $$log 2>&1; then result=passed; \
+  elif [ -n "$(2)" ] && [ build/signoff/$(2).log -nt $$state ] \
+    && [[ "$$(tail -n 1 build/signoff/$(2).log)" == "SIGNOFF FAIL"* ]]; then result="signoff FAIL"; \
+  else result=failed; tail -n 5 $$log; fi; \
+  grep -h "^SIGNOFF" $$log || true; \
+  echo "$$result" > $$state; \
+  echo "$$name: $$result, see $$log"
+
+# The state of each step that this make ran, in stepping order. Every step of $(1) must have one.
+signoff_gather = \
+  status=0; count=0; \
+  for step in $(SIGNOFF_ALL_STEPS); do \
+    if [ -f $(SIGNOFF_STATES)/$$step ]; then state=$$(cat $(SIGNOFF_STATES)/$$step); \
+    elif [[ " $(1) " == *" $$step "* ]]; then state="no state"; else continue; fi; \
+    count=$$((count + 1)); [ "$$state" != passed ] || continue; \
+    [ $$status = 1 ] || echo "$@ failed:" >&2; \
+    status=1; echo "  $$step: $$state" >&2; \
+  done; \
+  [ $$status = 1 ] || echo "$@: $$count steps passed"; exit $$status
+
+signoff.start:
+	@rm -rf $(SIGNOFF_STATES); mkdir -p $(SIGNOFF_STATES)
+
+# A0
+# The top's layout merges the partitions' GDS files again, so their runs wait for it
+signoff.a0_srm_lane: | signoff.start
+	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_lane views timing_routed pictures)
+signoff.a0_srm_xlate: | signoff.start
+	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_xlate views timing_routed pictures)
+signoff.a0_srm_top: signoff.a0_srm_lane signoff.a0_srm_xlate
+	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_top final timing_routed pictures)
+
+signoff.srm_lane: signoff.a0_srm_lane | signoff.a0_srm_top
+	@$(call signoff_step,$(call signoff_command,srm_lane,$(SIGNOFF_PARTITION_CORES)),srm_lane)
+signoff.srm_xlate: signoff.a0_srm_xlate | signoff.a0_srm_top
+	@$(call signoff_step,$(call signoff_command,srm_xlate,$(SIGNOFF_PARTITION_CORES)),srm_xlate)
+signoff.srm_top: signoff.srm_lane signoff.srm_xlate signoff.a0_srm_top
+	@$(call signoff_step,$(call signoff_command,srm_top,$(SIGNOFF_TOP_CORES)),srm_top)
+
+# B0
+# Each round starts from its level's A0 run, and the top's from the partitions' rounds
+signoff.b0_srm_lane: signoff.srm_lane
+	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_lane eco)
+signoff.b0_srm_xlate: signoff.srm_xlate
+	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_xlate eco)
+signoff.b0_srm_top: signoff.srm_top signoff.b0_srm_lane signoff.b0_srm_xlate
+	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_top eco ECO_BUILD_PARTITIONS=0)
+
+signoff.srm_lane_b0: signoff.b0_srm_lane
+	@$(call signoff_step,$(call signoff_command,srm_lane_b0,$(SIGNOFF_PARTITION_CORES)),srm_lane_b0)
+signoff.srm_xlate_b0: signoff.b0_srm_xlate
+	@$(call signoff_step,$(call signoff_command,srm_xlate_b0,$(SIGNOFF_PARTITION_CORES)),srm_xlate_b0)
+signoff.srm_top_b0: signoff.b0_srm_top signoff.srm_lane_b0 signoff.srm_xlate_b0
+	@$(call signoff_step,$(call signoff_command,srm_top_b0,$(SIGNOFF_TOP_CORES),$(B0_SIGNOFF_VARS)),srm_top_b0)
+
+# C0
+# Each partition's rounds start from its A0 run, and the top's round from the A0 top's
+signoff.c0_srm_lane: signoff.srm_lane
+	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_lane c0_partition NUM_CORES=6)
+signoff.c0_srm_xlate: signoff.srm_xlate
+	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_xlate c0_partition NUM_CORES=6)
+signoff.c0_srm_top: signoff.srm_top signoff.c0_srm_xlate signoff.c0_srm_lane
+	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_top eco STEPPING=c0 ROUND=1)
+signoff.srm_top_c0: signoff.c0_srm_top
+	@$(call signoff_step,$(call signoff_command,srm_top_c0,$(SIGNOFF_TOP_CORES),$(C0_SIGNOFF_VARS)),srm_top_c0)
+
+# D0
+# The top's timing before and after reads the C0 top's run. It takes the layout as the step before left it,
+# since walking the stages again rewrites files that the D1 top may be reading.
+signoff.d0_srm_lane: signoff.c0_srm_lane
+	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_lane d0_partition)
+signoff.d0_srm_xlate: signoff.c0_srm_xlate
+	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_xlate d0_partition)
+signoff.d0_srm_top: signoff.c0_srm_top signoff.d0_srm_xlate signoff.d0_srm_lane
+	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_top d0_top D0_TOP_CORES=$(SIGNOFF_TOP_CORES),srm_top_d0)
+signoff.d0_timing: signoff.d0_srm_top signoff.srm_top_c0
+	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_top -o d0_final d0_timing)
+
+# D1 AND T0
+# The D1 synthesis reads the A0 partitions' views. T0's layout and D1's top both write the D1 copy of the
+# sources, which is not safe twice at once, so D1's top waits for T0's layout. D1's timing, like D0's, takes
+# the layout as it is. The compared DEFs include B0's.
+signoff.d1_synth: signoff.a0_srm_lane signoff.a0_srm_xlate
+	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_top d1_synth)
+signoff.t0_layout: signoff.d0_srm_lane signoff.d0_srm_xlate signoff.d1_synth
+	@$(call signoff_step,$(MAKE) --no-print-directory t0_layout)
+signoff.t0_srm_top: signoff.t0_layout
+	@$(call signoff_step,$(MAKE) --no-print-directory t0_signoff T0_CORES=$(SIGNOFF_TOP_CORES),srm_top_t0)
+signoff.d1_srm_top: signoff.d0_srm_top signoff.d1_synth | signoff.t0_layout
+	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_top d1_top D1_SIGNOFF_CORES=$(SIGNOFF_TOP_CORES),srm_top_d1)
+signoff.d1_timing: signoff.d1_srm_top
+	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_top -o d1_final d1_timing)
+signoff.own_released_defs: signoff.d1_srm_top signoff.b0_srm_top
+	@$(call signoff_step,$(MAKE) --no-print-directory own_released_defs)
+
+# E0
+# The targets are those of eco/e0.mk. The partition rounds also wait for D0's top, which they do not read:
+# make takes ready steps first come, first served, and run early they would leave E0's top alone at the end.
+# The E0 tops sign off D1's and T0's layouts again, so they wait for those layouts' own checks, which write
+# the D1 copy of the sources and the four-state folder.
+signoff.e0_srm_lane: signoff.d0_srm_lane | signoff.d0_srm_top
+	@$(call signoff_step,$(MAKE) --no-print-directory e0_partition-srm_lane)
+signoff.e0_srm_xlate: signoff.d0_srm_xlate | signoff.d0_srm_top
+	@$(call signoff_step,$(MAKE) --no-print-directory e0_partition-srm_xlate)
+signoff.e0_srm_top: signoff.d1_srm_top signoff.e0_srm_lane signoff.e0_srm_xlate | signoff.own_checks_d1
+	@$(call signoff_step,$(MAKE) --no-print-directory e0_top-srm_top SIGNOFF_CORES=$(SIGNOFF_TOP_CORES),srm_top_e0)
+signoff.e0_t0: signoff.t0_srm_top signoff.e0_srm_lane signoff.e0_srm_xlate | signoff.own_checks_t0
+	@$(call signoff_step,$(MAKE) --no-print-directory e0_t0 SIGNOFF_CORES=$(SIGNOFF_TOP_CORES),srm_top_t0_e0)
+
+# OWN CHECKS
+# Every group reads the levels that the A0 group exports. D1's and T0's both run the four-state check of the
+# D1 copy in one folder, so T0's waits for D1's.
+signoff.own_checks: signoff.srm_top
+	@$(call signoff_step,$(MAKE) --no-print-directory own_checks)
+signoff.own_checks_b0: signoff.srm_top_b0 | signoff.own_checks
+	@$(call signoff_step,$(MAKE) --no-print-directory own_checks_b0)
+signoff.own_checks_c0: signoff.srm_top_c0 | signoff.own_checks
+	@$(call signoff_step,$(MAKE) --no-print-directory own_checks_c0)
+signoff.own_checks_d0: signoff.d0_srm_top | signoff.own_checks
+	@$(call signoff_step,$(MAKE) --no-print-directory own_checks_d0)
+signoff.own_checks_d1: signoff.d1_srm_top | signoff.own_checks
+	@$(call signoff_step,$(MAKE) --no-print-directory own_checks_d1)
+signoff.own_checks_t0: signoff.t0_srm_top | signoff.own_checks signoff.own_checks_d1
+	@$(call signoff_step,$(MAKE) --no-print-directory own_checks_t0)
+signoff.own_checks_e0: signoff.e0_srm_top signoff.e0_t0 \
+  | $(foreach stepping,b0 c0 d0 d1 t0,signoff.own_checks_$(stepping))
+	@$(call signoff_step,$(MAKE) --no-print-directory own_checks_e0)
+
+# STEPPINGS
+# make signoff runs the steps of SIGNOFF_STEPPINGS, E0 once eco/e0.mk is there. Each stepping is also a
+# target of its own, with the steps of earlier steppings that it needs, such as make -j2 signoff.d0.
+SIGNOFF_STEPS_a0 := a0_srm_lane a0_srm_xlate a0_srm_top srm_lane srm_xlate srm_top own_checks
+SIGNOFF_STEPS_b0 := b0_srm_lane b0_srm_xlate b0_srm_top srm_lane_b0 srm_xlate_b0 srm_top_b0 own_checks_b0
+SIGNOFF_STEPS_c0 := c0_srm_lane c0_srm_xlate c0_srm_top srm_top_c0 own_checks_c0
+SIGNOFF_STEPS_d0 := d0_srm_lane d0_srm_xlate d0_srm_top d0_timing own_checks_d0
+SIGNOFF_STEPS_d1 := d1_synth d1_srm_top d1_timing own_released_defs own_checks_d1
+SIGNOFF_STEPS_t0 := t0_layout t0_srm_top own_checks_t0
+SIGNOFF_STEPS_e0 := e0_srm_lane e0_srm_xlate e0_srm_top e0_t0 own_checks_e0
+SIGNOFF_ALL_STEPPINGS := a0 b0 c0 d0 d1 t0 e0
+SIGNOFF_ALL_STEPS := $(foreach stepping,$(SIGNOFF_ALL_STEPPINGS),$(SIGNOFF_STEPS_$(stepping)))
+SIGNOFF_STEPPINGS ?= a0 b0 c0 d0 d1 t0 $(if $(wildcard eco/e0.mk),e0)
+SIGNOFF_STEPS = $(foreach stepping,$(SIGNOFF_STEPPINGS),$(SIGNOFF_STEPS_$(stepping)))
+
+.PHONY: $(addprefix signoff.,$(SIGNOFF_ALL_STEPPINGS) $(SIGNOFF_ALL_STEPS))
+$(foreach stepping,$(SIGNOFF_ALL_STEPPINGS),\
+  $(eval signoff.$(stepping): $(addprefix signoff.,$(SIGNOFF_STEPS_$(stepping)))))
+$(addprefix signoff.,$(SIGNOFF_ALL_STEPPINGS)):
+	@$(call signoff_gather,$(SIGNOFF_STEPS_$(patsubst signoff.%,%,$@)))
+
+signoff: $(addprefix signoff.,$(SIGNOFF_STEPS))
+	@$(call signoff_gather,$(SIGNOFF_STEPS))
 
 # ---------------------------------------------------------------------------------------------------------
 # CONTINUOUS INTEGRATION
