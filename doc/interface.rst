@@ -14,8 +14,10 @@ Steppings A0, B0 and C0 share one function. Stepping D0 adds the
 ``ID`` value, so that NIC firmware can learn which connection holds a
 poisoned line and reopen it without the scheduler's help. Stepping D1 adds
 ``STATUS.ecc_error`` and a new ``ID`` value, so that one poll of ``STATUS``
-shows a poisoned-line report. Where this document gives no stepping, a
-statement holds for all five. A feature marked D0 is also in D1.
+shows a poisoned-line report. Stepping E0 has D1's function, registers and
+``ID``, and stops each SRAM's clock in cycles that do not access it (see
+Power). Where this document gives no stepping, a statement holds for all six.
+A feature marked D0 is also in D1 and E0.
 
 Conventions
 ===========
@@ -845,6 +847,18 @@ Latency counts the cycles from the SACK block's transfer edge to the update's
 transfer edge. Derwent-SRM is idle when no update is outstanding and no SACK
 block or append-port word has been transferred in the last 20 cycles. Traffic
 that stays on one bank runs at half the SACK rate.
+
+Power
+=====
+
+Each SRAM macro of the kit takes 1.345 pJ on every clock edge, whatever its
+chip enable, which is 2.49 mW a macro at 925 MHz and 62 mW for the 25 macros.
+In D1 that is over 40% of the block's power at the workload (142.58 mW), and
+a lane bank is read or written in only about a fifth of the cycles. From E0
+on, each SRAM is clocked only in cycles in which its chip enable is high, and
+in every cycle of scan shift. A macro with its chip enable low changes
+nothing, clocked or not, so the function, latency and registers are D1's.
+The block's power at the workload is at most 121.2 mW in E0.
 
 Resets
 ======

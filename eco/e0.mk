@@ -170,7 +170,8 @@ e0_trial:
 E0_GATE_BUFFER_TAPS_srm_lane := g_bank[1].u_bank.g_macro[0].u_sram.u_macro g_bank[1].u_bank.g_macro[1].u_sram.u_macro
 E0_GATE_BUFFER_TAPS_srm_xlate := u_store.g_slot[4].u_ring.u_macro u_store.g_slot[5].u_ring.u_macro \
   u_store.g_slot[6].u_ring.u_macro u_store.g_slot[7].u_ring.u_macro
-E0_HOLD_PADS_srm_lane := in_word[15]:D
+E0_HOLD_PADS_srm_lane := in_word[15]:SI u_issue.g_entry[6].stored[34]:SI u_issue.g_entry[6].stored[38]:SI
+E0_HOLD_PADS_srm_xlate := u_compare.compare_command_csn[29]:SI u_compare.compare_low[95]:SI
 E0_LAYOUT = E0_GATE_BUFFER_TAPS="$(E0_GATE_BUFFER_TAPS_$(LEVEL))" E0_HOLD_PADS="$(E0_HOLD_PADS_$(LEVEL))"
 E0_SIGNOFF_RUN = $(CURDIR)/build/signoff/$(LEVEL)_e0
 
