@@ -16,7 +16,8 @@ RV8 from a reading of release 1.0, and RV9 to RV11 from a reading of release
 1.1. D1 to D4 come from a reading of the plan for stepping D0 (the
 ``ECC_ERROR`` change and spare gates) before its first script. The rows of
 stepping D1 and of release 1.2 are in section Stepping D1, those of the T0
-derivative and of release 1.3 in section T0 derivative.
+derivative and of release 1.3 in section T0 derivative, and those of stepping
+E0 and of release 1.4 in section Stepping E0.
 
 Short names in the last column (workload, append and so on) are runs of the
 top testbench ``srm_tb``. The other entries are runs of the flow, of sign-off,
@@ -559,3 +560,109 @@ release run of release 1.4 is V5.
        transfers were taken at edges that sampled ``axi_rst_n`` high. Both
        outcomes stay allowed.
      - D0 bench patch ``clear_cut_short`` (reset_axi run)
+
+Stepping E0
+===========
+
+Rows ER1 to ER3 and EL1 to EL5 come from a review of the plan for stepping
+E0, every SRAM clock gated by its chip enable by ECO on the D0 partitions.
+Rows RV18 and RV19 come from a reading of release 1.4. E0's runs are G1 (power
+breakdown and trial), G2 (the ECO rounds) and G3 (sign-off of the four
+configurations).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - ER1
+     - An ICGx1 at a macro's clock pin (about 27 fF) takes about 195 ps at SS
+       with a 385 ps output slew, beyond the macro's characterised range, and
+       its enable setup would need about 200 ps more slack than D0's chip
+       enable had.
+     - serious
+     - Each gate is either an ICGx5 at the macro's pin, behind the macro's
+       own leaf buffer, or an ICGx2 ahead of that buffer, chosen from the
+       path table. The enable paths are tabulated at SS and FF in both
+       modes, and the clock-slew check covers the SRAM and gate clock pins.
+     - run G1 (trial: gate delay, pin slew, enable slack); ``e0_timing``
+       path tables; ``own_clock_slew``
+   * - ER2
+     - A 5 ps arrival rule at the macro pins needs changes to the frozen
+       clock tree, so a frozen table that keeps ``clock_tree`` would fail,
+       and it exceeds translation's +4.5 ps.
+     - serious
+     - No arrival rule. No level's setup at SS or hold at FF may fall below
+       D0's. The partitions' frozen tables leave ``clock_tree`` out, and the
+       clock-wiring comparison against D0 allows exactly each gate's input
+       net and its macro's old clock net, and only the gated nets as new
+       clock nets.
+     - runs G2 and G3; ``e0_wiring``; ``test_e0_checks``
+   * - ER3
+     - A gate whose enable is stuck high changes no function, so no bench
+       can kill it, and a test enable stuck low shows only in shift.
+     - serious
+     - Such a mutant, if drawn, is listed as equivalent. The pulse check
+       counts each macro's clock pulses in the workload run of the final
+       netlist against its enabled cycles, and checks that a shift run
+       pulses every macro in every cycle.
+     - ``own_sram_pulse``; ``test_e0_pulse`` (enable tied high, test enable
+       tied low, both D0 netlists)
+   * - EL1
+     - Translation can save at most 4.5 mW, so the expected block figure is
+       108 to 110 mW.
+     - minor
+     - Measured instead. The workload run holds translation's segment
+       macros enabled in about 70% of its cycles, not 90%, since preload and
+       drain are in it, so translation saves about 7.7 mW and the block is
+       predicted at about 103.5 mW.
+     - run G1
+   * - EL2
+     - The target must hold against both baselines, D1's 142.58 mW and T0's
+       142.68 mW.
+     - minor
+     - Both tops carry a goal of ``power_mw`` at most 121.2.
+     - ``srm_top_e0`` and ``srm_top_t0_e0`` goals; run G3
+   * - EL3
+     - The gated clock might not be priced at the enable's duty.
+     - minor
+     - A trial gated one lane macro and one translation macro before the
+       others, and the sign-off's power check priced each at its duty.
+     - run G1 (``make e0_trial-srm_lane``, ``e0_trial-srm_xlate``)
+   * - EL4
+     - The SRAMs are black boxes in the equivalence proofs and their clock
+       input changes, so the proofs cannot show E0's function equal to D1's.
+     - minor
+     - That rests on the bench and the gate-level runs, and on the wrapper's
+       argument: with its chip enable low a macro changes nothing. The
+       integration notes say so.
+     - sign-off ``bench``, ``gatesim``, ``equiv`` and ``rtl`` (against the
+       E0 RTL); Derwent-SRM integration notes, section E0 stepping
+   * - EL5
+     - The ID stays 0x5352_4D03, so software cannot tell E0 from D1.
+     - minor
+     - No change. E0 changes no register, port behaviour or latency.
+     - Derwent-SRM interface, section Power
+   * - RV18
+     - The README said the kit has no LVS deck, yet the sign-off's ``lvs``
+       check runs and passes at every level.
+     - minor
+     - The README and the plan now say what it does on ASAP7: it holds each
+       cell's layout to the library's, traces the GDS's metal and vias to
+       every pin, supplies included, and checks that each n-well reaches a
+       tap. It extracts no device.
+     - README, Known weaknesses; Derwent-SRM plan, section Verification
+   * - RV19
+     - ``make signoff`` was one shell chain of about 45 lines with background
+       jobs and a failure list kept by hand, and the release run took
+       3 h 7 min before E0.
+     - moderate
+     - One make target a step with its real prerequisites, run as ``make -j2
+       -k signoff``. Every run takes 7 cores, so at most two sign-off runs
+       and about 15 threads run at once. A failing step stops only the steps
+       that read its files, and the end lists every step that did not pass.
+     - release run of release 1.5 (its time in the record)

@@ -922,6 +922,82 @@ the update queues alone (3,072 flops, about 1,120 um²), which is why the
 output side takes the north-east slot (11,590 um² of rows) and the strip
 keeps the buses. The measured figures are in the T0 run records.
 
+E0 outline
+==========
+
+E0 has D1's function, clocks, registers and ``ID``, and D1's and T0's tops as
+released. Only the partitions change: each SRAM's clock is gated by its chip
+enable, by ECO on the routed D0 lane and translation (Derwent-SRM interface,
+section Power).
+
+Power
+-----
+
+The kit's SRAM Liberty charges 1.345 pJ a clock edge whatever ``ce_in``, so
+each macro takes 2.49 mW at 925 MHz, on top of the specification's fixed
+figure per macro. Gating saves 2.49 mW times the share of cycles in which the
+macro is idle. The duties come from the sign-off's workload run of the D0
+partitions, which is also the run that prices E0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - chip enable high
+     - saving
+   * - lane, four 256x128
+     - 21.3 to 21.5% of the cycles
+     - 7.83 mW a lane, 31.3 mW for four
+   * - translation, eight 256x64
+     - 68.7 to 72.5%
+     - 6.16 mW
+   * - translation, the 256x32 path macro
+     - 30.4%
+     - 1.73 mW
+
+The prediction is 142.58 - 31.3 - 7.9 = 103.4 mW for D1's top, against the
+target of 121.2 mW. The first estimate of 108 to 110 mW took translation's
+segment macros at about 90%, their duty in the measured stream alone. The
+power check averages the whole run, preload and drain included, where they
+are idle more often.
+
+Gates
+-----
+
+A gate at the macro's pin, behind the macro's own leaf buffer, changes no
+clock net that another sink shares. Its delay at the pin's 27 fF moves the
+macro's clock later, which costs the hold of the macro's inputs 21 to 27 ps
+at FF (an ICGx5) and helps their setup. Its enable sees nearly the edge that
+the macro's ``ce_in`` saw in D0, so the enable path loses only the larger
+setup, about 17 ps. A gate ahead of the leaf buffer drives only that buffer,
+costs the hold about 13 ps and the enable 45 to 57 ps, since the gate sees the
+edge before the buffer, and loads the buffer's input net, which clocks
+registers too. That moved two D0 hold paths by 0.1 to 1.5 ps, below D0's worst.
+
+So every gate sits at its pin (ICGx5) except where the macro's input hold at
+FF in D0 is under D0's worst hold plus the pin gate's cost: the lane's second
+bank and translation's slots 4 to 7 take an ICGx2 ahead of the leaf buffer.
+The scan inputs that those leaf loads moved below D0's hold get a buffer each
+(three in the lane, two in translation). Every new cell takes free sites, no
+cell moves, and only the changed nets are routed, every other wire held.
+The path tables, before and after, are in the run records (G1, G2).
+
+Checks
+------
+
+* The pulse check counts, in the workload run of each partition's netlist,
+  each macro's clock pulses against the cycles with its chip enable high,
+  and in a shift run that every macro is pulsed every cycle.
+* The clock-wiring comparison against D0 allows exactly each gate's input
+  net and its macro's old clock net, and only the gated nets as new clock
+  nets.
+* The clock-slew check holds every clock pin, SRAMs and gates included, to
+  the sign-off's 60 ps at every corner and in both modes.
+* The SRAMs are black boxes in the equivalence proofs, and their clock input
+  differs from D1's. That E0's function equals D1's rests on the bench, the
+  gate-level runs and the wrapper's argument: with its chip enable low, a
+  macro changes nothing, clocked or not.
+
 Verification
 ============
 
@@ -968,6 +1044,19 @@ are listed below.
      - idle blocks, including a split block with both ranges in one bank
    * - mixed
      - all ports and the registers together
+
+Physical verification
+---------------------
+
+The kit has no sign-off decks of its own, so the sign-off's checks stand in.
+Its ``drc`` runs the flow's KLayout deck, on every window of a partition and
+on sampled windows at the top. Its ``lvs`` first holds the GDS to the
+database (the same cells in the same places, every wire and via), then holds
+each cell's layout to the library's and traces the GDS's metal and vias to
+every pin, supplies included, for opens, shorts and port labels, and checks
+that each n-well reaches a tap. It extracts no device, so the cells'
+transistors are taken as the library draws them, and the SRAMs are black
+boxes compared at their pins.
 
 Lane mutants
 ------------

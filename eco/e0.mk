@@ -137,7 +137,7 @@ e0_synth: e0_sources
 # ---------------------------------------------------------------------------------------------------------
 # TRIAL
 # One lane macro and one translation macro gated, timed and priced by the sign-off's power check before the
-# other gates go in (E0 stepping, expected figure)
+# other gates go in (Derwent-SRM plan, E0 outline)
 # ---------------------------------------------------------------------------------------------------------
 
 .PHONY: e0_trial
@@ -159,10 +159,11 @@ e0_trial:
 # A PARTITION'S E0 LAYOUT
 # Layout, changes against D0, sign-off, then the views that the tops take and the path tables before and after.
 # A gate at the macro's pin, behind the macro's own leaf buffer, changes no clock net that another sink shares,
-# and costs the macro's input hold about 21 ps at FF and its chip-enable path about 17 ps at SS. A gate ahead of
+# and costs the macro's input hold 21 to 27 ps at FF and its chip-enable path about 17 ps at SS. A gate ahead of
 # the leaf buffer costs the hold about 13 ps and the enable 45 to 57 ps, and reroutes the buffer's input net,
-# which other sinks share. So every gate goes at the pin but where the macro's input hold margin at FF is under
-# D0's worst hold plus 21 ps: the lane's second bank and translation's slots 6 and 7 (runs E1 and E2).
+# which registers share. So every gate goes at the pin but where the macro's input hold at FF in D0 is under
+# D0's worst hold plus 27 ps: the lane's second bank and translation's slots 4 to 7. The scan inputs that
+# those reroutes moved below D0's worst hold are padded (runs G1 and G2).
 # ---------------------------------------------------------------------------------------------------------
 
 .PHONY: e0_instance_diff e0_wiring e0_signoff e0_views e0_timing e0_partition
@@ -291,8 +292,9 @@ e0_t0: e0_top_gds e0_power_table
 
 # ---------------------------------------------------------------------------------------------------------
 # CLOCK SLEW
-# Every clock pin, SRAMs and clock gates too, in both modes at each corner of a level's sign-off run, on its
-# layout and that run's parasitics. The limit is the sign-off's clock-pin slew at TT, held at every corner.
+# Every clock pin of a register or an SRAM, in both modes at each corner of a level's sign-off run, on its layout
+# and that run's parasitics. The limit is the sign-off's clock-pin slew at TT, held at every corner. The clock
+# gates' inputs are reported beside them.
 # ---------------------------------------------------------------------------------------------------------
 
 .PHONY: own_clock_slew
