@@ -687,6 +687,8 @@ handoff:
 	@scripts/handoff_manifest $(HANDOFF_DIR)/d1 D1 $(HANDOFF_COMMIT)
 	@$(MAKE) --no-print-directory handoff_t0
 	@scripts/handoff_manifest $(HANDOFF_DIR)/t0 T0 $(HANDOFF_COMMIT)
+	@$(MAKE) --no-print-directory handoff_e0
+	@scripts/handoff_manifest $(HANDOFF_DIR)/e0 E0 $(HANDOFF_COMMIT)
 
 # One level's files: folder, routed database without its suffix, views folder, SPEF, and settings for the SDC
 # session

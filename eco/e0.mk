@@ -427,3 +427,51 @@ own_checks_e0:
 	  $(MAKE) --no-print-directory test_e0_checks || failed="$$failed test_e0_checks"; \
 	  $(MAKE) --no-print-directory own_released_defs || failed="$$failed own_released_defs"; \
 	  if [ -n "$$failed" ]; then echo "E0 own checks failed:$$failed" >&2; exit 1; fi
+
+# ---------------------------------------------------------------------------------------------------------
+# HAND-OFF
+# Each E0 partition as D0's, from its E0 sign-off run. Each chip's top is its released layout with views
+# written again on the E0 partitions' views and the parasitics of the top's E0 run, in build/srm_top_e0 (D1's
+# top) and build/srm_top_t0_e0 (T0's).
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: handoff_e0 handoff_e0_level e0_top_views handoff_e0_top
+
+handoff_e0_level: e0_views
+	@$(call handoff_copy,$(HANDOFF_DIR)/e0/$(LEVEL),$(E0_DIR)/4_final,$(E0_DIR)/views,$(E0_SIGNOFF_RUN)/parasitics/SS.spef,\
+	  CLOCK_PERIOD=$(D0_PERIOD))
+	@for corner in SS TT FF; do cp $(E0_SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF_DIR)/e0/$(LEVEL)/$(LEVEL)_$$corner.spef; done
+
+# $(E0_TOP) is srm_top_e0 or srm_top_t0_e0
+E0_TOP ?= srm_top_e0
+E0_TOP_DB = $(CURDIR)/$(basename $(E0_TOP_DEF_$(E0_TOP)))
+E0_TOP_DIR = $(CURDIR)/build/$(E0_TOP)
+E0_PARTITION_VIEWS = $(foreach level,$(E0_PARTITIONS),$(CURDIR)/build/$(level)_e0/views/$(level))
+e0_top_views:
+	@judged=$$(jq -r '.inputs["$(E0_TOP_DEF_$(E0_TOP))"] // empty' build/signoff/$(E0_TOP)/report.json 2>/dev/null || true); \
+	  if [ -z "$$judged" ] || [ "$$judged" != "$$(sha256sum < $(E0_TOP_DEF_$(E0_TOP)) | cut -d' ' -f1)" ]; then \
+	    echo "the sign-off run build/signoff/$(E0_TOP) did not judge $(E0_TOP_DEF_$(E0_TOP)) as it is now" >&2; exit 1; fi
+	@for corner in $(VIEW_CORNERS); do \
+	  case $$corner in SS) libs='$(SLOW_LIB_FILES)';; TT) libs='$(TYPICAL_LIB_FILES)';; FF) libs='$(FAST_LIB_FILES)';; esac; \
+	  parasitics=$(CURDIR)/build/signoff/$(E0_TOP)/parasitics/$$corner.spef; \
+	  test -s $$parasitics || { echo "no sign-off parasitics $$parasitics" >&2; exit 1; }; \
+	  RESULTS_DIR=$(E0_TOP_DIR) LOG_DIR=$(E0_TOP_DIR)/logs REPORTS_DIR=$(E0_TOP_DIR)/reports CLOCK_PERIOD=$(D0_PERIOD) \
+	    NUM_CORES=$(E0_CORES) CHECKPOINT_IN=$(E0_TOP_DB).odb VIEW_CORNER=$$corner LIB_FILES="$$libs" \
+	    ADDITIONAL_LIBS="$(foreach view,$(E0_PARTITION_VIEWS),$(view)_$$corner.lib)" VIEW_PARASITICS=$$parasitics \
+	    $(STAGE) views_$$corner layout $(CURDIR)/eco/views.tcl $(E0_TOP_DIR)/views/srm_top_$$corner.lib \
+	    $(E0_TOP_DB).odb $$parasitics; \
+	  grep -h "^Views" $(E0_TOP_DIR)/logs/views_$$corner.log; \
+	  test -s $(E0_TOP_DIR)/views/srm_top_$$corner.latency; \
+	done
+
+handoff_e0_top: e0_top_views
+	@$(call handoff_copy,$(HANDOFF_DIR)/e0/$(E0_TOP),$(E0_TOP_DB),$(E0_TOP_DIR)/views,\
+	  $(CURDIR)/build/signoff/$(E0_TOP)/parasitics/SS.spef,\
+	  CLOCK_PERIOD=$(D0_PERIOD) ADDITIONAL_LIBS="$(addsuffix _SS.lib,$(E0_PARTITION_VIEWS))")
+	@cp $(CURDIR)/$(E0_TOP_GDS_$(E0_TOP)) $(HANDOFF_DIR)/e0/$(E0_TOP)/srm_top.gds
+	@for corner in SS TT FF; do \
+	  cp build/signoff/$(E0_TOP)/parasitics/$$corner.spef $(HANDOFF_DIR)/e0/$(E0_TOP)/srm_top_$$corner.spef; done
+
+handoff_e0:
+	@for level in srm_lane srm_xlate; do $(RUN_LEVEL) LEVEL=$$level handoff_e0_level; done
+	@for top in srm_top_e0 srm_top_t0_e0; do $(RUN_LEVEL) LEVEL=srm_top handoff_e0_top E0_TOP=$$top; done
