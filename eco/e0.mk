@@ -71,6 +71,7 @@ E0_GATE_BUFFER_TAPS ?=
 E0_GATE_MACROS ?=
 E0_HOLD_CELL := BUFx2_ASAP7_75t_R
 E0_HOLD_PADS ?=
+E0_VT_SWAPS ?=
 E0_CORES ?= 4
 E0_ENV = RESULTS_DIR=$(E0_DIR) LOG_DIR=$(E0_DIR)/logs REPORTS_DIR=$(E0_DIR)/reports CLOCK_PERIOD=$(D0_PERIOD) \
   NUM_CORES=$(E0_CORES)
@@ -80,6 +81,7 @@ e0_gates:
 	@$(E0_ENV) CHECKPOINT_IN=$(E0_START).odb E0_GATE_CELL=$(E0_GATE_CELL) E0_GATE_PIN_CELL=$(E0_GATE_PIN_CELL) \
 	  E0_GATE_BUFFER_TAPS="$(E0_GATE_BUFFER_TAPS)" \
 	  E0_GATE_MACROS="$(E0_GATE_MACROS)" E0_HOLD_CELL=$(E0_HOLD_CELL) E0_HOLD_PADS="$(E0_HOLD_PADS)" \
+	  E0_VT_SWAPS="$(E0_VT_SWAPS)" \
 	  $(STAGE) 1_gates layout $(CURDIR)/eco/e0_gates.tcl $(E0_DIR)/1_gates.odb $(E0_START).odb
 	@grep -h "^E0 gates" $(E0_DIR)/logs/1_gates.log
 
@@ -163,7 +165,8 @@ e0_trial:
 # the leaf buffer costs the hold about 13 ps and the enable 45 to 57 ps, and reroutes the buffer's input net,
 # which registers share. So every gate goes at the pin but where the macro's input hold at FF in D0 is under
 # D0's worst hold plus 27 ps: the lane's second bank and translation's slots 4 to 7. The scan inputs that
-# those reroutes moved below D0's worst hold are padded (runs G1 and G2).
+# those reroutes moved below D0's worst hold are padded, and one translation cell whose path the new wires'
+# coupling took 0.07 ps below D0's setup takes SLVT (runs G1 and G2).
 # ---------------------------------------------------------------------------------------------------------
 
 .PHONY: e0_instance_diff e0_wiring e0_signoff e0_views e0_timing e0_partition
@@ -173,7 +176,9 @@ E0_GATE_BUFFER_TAPS_srm_xlate := u_store.g_slot[4].u_ring.u_macro u_store.g_slot
   u_store.g_slot[6].u_ring.u_macro u_store.g_slot[7].u_ring.u_macro
 E0_HOLD_PADS_srm_lane := in_word[15]:SI u_issue.g_entry[6].stored[34]:SI u_issue.g_entry[6].stored[38]:SI
 E0_HOLD_PADS_srm_xlate := u_compare.compare_command_csn[29]:SI u_compare.compare_low[95]:SI
-E0_LAYOUT = E0_GATE_BUFFER_TAPS="$(E0_GATE_BUFFER_TAPS_$(LEVEL))" E0_HOLD_PADS="$(E0_HOLD_PADS_$(LEVEL))"
+E0_VT_SWAPS_srm_xlate := _15160_:AOI211x1_ASAP7_75t_SL
+E0_LAYOUT = E0_GATE_BUFFER_TAPS="$(E0_GATE_BUFFER_TAPS_$(LEVEL))" E0_HOLD_PADS="$(E0_HOLD_PADS_$(LEVEL))" \
+  E0_VT_SWAPS="$(E0_VT_SWAPS_$(LEVEL))"
 E0_SIGNOFF_RUN = $(CURDIR)/build/signoff/$(LEVEL)_e0
 
 # The gates and their tie-free inputs are the only instances added; none may move or resize a D0 cell

@@ -302,6 +302,25 @@ foreach name $::env(E0_HOLD_PADS) {
   incr pads
 }
 
+# THRESHOLD SWAPS
+# A cell on a setup path that the new wires' coupling moved below D0's slack takes the same cell of a faster
+# threshold, which has the same footprint and pins, so no wire changes
+set swaps 0
+foreach item $::env(E0_VT_SWAPS) {
+  if {![regexp {^(.*):([^:]+)$} $item -> name master_name]} { error "threshold swap $item is not INSTANCE:MASTER" }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "no instance $name to swap" }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { error "no master $master_name" }
+  set old [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_[A-Z]+$} $old ""] ne [regsub {_ASAP7_75t_[A-Z]+$} $master_name ""]} {
+    error "$name is $old, and $master_name is another cell, not another threshold"
+  }
+  if {![$inst swapMaster $master]} { error "$name could not take $master_name" }
+  puts "E0 threshold swap: $name from $old to $master_name"
+  incr swaps
+}
+
 global_connect
 check_placement -verbose
 
@@ -314,7 +333,7 @@ close $file
 set file [open $::env(REPORTS_DIR)/e0_clock_new.txt w]
 foreach name [lsort -unique $new_clock_nets] { puts $file $name }
 close $file
-puts "E0 gates: $index gates, $pads hold pads, [llength [lsort -unique $changed_nets]] nets to route"
+puts "E0 gates: $index gates, $pads hold pads, $swaps threshold swaps, [llength [lsort -unique $changed_nets]] nets to route"
 
 # SUPPLY RULES AND DONT_TOUCH MARKS, which the DEF does not carry
 set file [open $::env(RESULTS_DIR)/1_gates_attributes.tcl w]
