@@ -360,7 +360,9 @@ Each stepping is handed over with the views below, for every level
 (``srm_top``, ``srm_xlate`` and ``srm_lane``). ``make handoff`` builds them
 from the routed databases into one folder per stepping, with a manifest that
 names each file. D1's and T0's folders hold the top alone, since their partitions
-are D0's and are taken from D0's folder.
+are D0's and are taken from D0's folder. E0's folder holds its two partitions and
+both chips' tops (``srm_top_e0``, D1's layout, and ``srm_top_t0_e0``, T0's), whose
+views are written again on the E0 partitions' views.
 
 Each top view of a corner is written with the partitions' views of the same
 corner, and the view session stops if a partition is timed by another
@@ -488,3 +490,47 @@ What differs from A0:
   lanes' reset pins are up to 189 um from ``rst_n`` (A0: about 160 um).
 - T0 has its own clock tree and spare gates (21 groups, 147 cells), in
   proportion to the top's logic in the strip and the output slot.
+
+E0 stepping
+===========
+
+E0 is D1's function for both chips with less power: every SRAM's clock is
+gated by its chip enable, inside the partitions, by ECO on their D0 layouts.
+Nothing changes at the block's pins. Ports, budgets, resets, registers and
+the ``ID`` are D1's, and the tops' layouts are D1's and T0's as released in
+1.4, byte for byte. Only the partitions' views and layouts are new, so a chip
+that takes E0 replaces the partitions' GDS, LEF and Liberty and keeps its
+top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at the workload (TT, 925 MHz)
+     - D1 / T0
+     - E0
+   * - lane
+     - 24.06 mW
+     - LANE_E0 mW
+   * - translation
+     - 44.32 mW
+     - XLATE_E0 mW
+   * - block, D1's top
+     - 142.58 mW
+     - TOP_E0 mW
+   * - block, T0's top
+     - 142.68 mW
+     - T0_E0 mW
+
+These figures are estimates. The SRAM power is the kit's Liberty clock energy
+(1.345 pJ an edge, now only at enabled edges) and the specification's fixed
+figure per macro, and the SRAM views are typical only (section Typical-only
+SRAM views). The saving rests on the workload's duty of each macro's chip
+enable: about 21% for a lane bank, 30% for the path macro and 69 to 72% for
+translation's segment macros.
+
+The equivalence proofs compare E0's layouts with the synthesis of E0's RTL,
+with the SRAMs as black boxes whose clock input now comes through a gate. So
+E0's function equal to D1's rests on the bench and the gate-level runs, which
+pass unchanged, and on the wrapper's argument: a macro whose chip enable is
+low changes nothing, clocked or not. In scan shift every SRAM is clocked in
+every cycle, as in D1.

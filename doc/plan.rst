@@ -967,19 +967,22 @@ Gates
 A gate at the macro's pin, behind the macro's own leaf buffer, changes no
 clock net that another sink shares. Its delay at the pin's 27 fF moves the
 macro's clock later, which costs the hold of the macro's inputs 21 to 27 ps
-at FF (an ICGx5) and helps their setup. Its enable sees nearly the edge that
-the macro's ``ce_in`` saw in D0, so the enable path loses only the larger
-setup, about 17 ps. A gate ahead of the leaf buffer drives only that buffer,
-costs the hold about 13 ps and the enable 45 to 57 ps, since the gate sees the
-edge before the buffer, and loads the buffer's input net, which clocks
-registers too. That moved two D0 hold paths by 0.1 to 1.5 ps, below D0's worst.
+at FF (an ICGx5) and helps their setup. Its enable sees the edge up to 14 ps
+before the macro's ``ce_in`` did in D0 and needs a longer setup, so the
+enable path loses 17 to 39 ps. A gate ahead of the leaf buffer drives only
+that buffer and costs the hold about 14 ps, but it sees the edge before the
+buffer, so the enable loses 45 to 58 ps, and it loads the buffer's input net,
+which clocks registers too. On translation that moved a hold path by 1.5 ps,
+below D0's worst.
 
 So every gate sits at its pin (ICGx5) except where the macro's input hold at
 FF in D0 is under D0's worst hold plus the pin gate's cost: the lane's second
 bank and translation's slots 4 to 7 take an ICGx2 ahead of the leaf buffer.
 The scan inputs that those leaf loads moved below D0's hold get a buffer each
-(three in the lane, two in translation). Every new cell takes free sites, no
-cell moves, and only the changed nets are routed, every other wire held.
+(three in the lane, two in translation), and one translation cell whose setup
+path the new wires' coupling moved 0.07 ps below D0's takes SLVT, with the
+same footprint. Every new cell takes free sites, no cell moves, and only the
+changed nets are routed, every other wire held.
 The path tables, before and after, are in the run records (G1, G2).
 
 Checks

@@ -161,8 +161,8 @@ e0_trial:
 # A PARTITION'S E0 LAYOUT
 # Layout, changes against D0, sign-off, then the views that the tops take and the path tables before and after.
 # A gate at the macro's pin, behind the macro's own leaf buffer, changes no clock net that another sink shares,
-# and costs the macro's input hold 21 to 27 ps at FF and its chip-enable path about 17 ps at SS. A gate ahead of
-# the leaf buffer costs the hold about 13 ps and the enable 45 to 57 ps, and reroutes the buffer's input net,
+# and costs the macro's input hold 21 to 27 ps at FF and its chip-enable path 17 to 39 ps at SS. A gate ahead
+# of the leaf buffer costs the hold about 13 ps and the enable 45 to 58 ps, and reroutes the buffer's input net,
 # which registers share. So every gate goes at the pin but where the macro's input hold at FF in D0 is under
 # D0's worst hold plus 27 ps: the lane's second bank and translation's slots 4 to 7. The scan inputs that
 # those reroutes moved below D0's worst hold are padded, and one translation cell whose path the new wires'
@@ -287,11 +287,13 @@ e0_power_table:
 	@$(call e0_power_table,srm_top_e0)
 	@$(call e0_power_table,srm_top_t0_e0)
 
-e0_top: e0_top_gds e0_power_table
+e0_top: e0_power_table
+	@$(call e0_merge,srm_top_e0)
 	@mkdir -p build/signoff
 	@status=0; $(call signoff_run,srm_top_e0,$(E0_TOP_CORES)) || status=1; tail -n 1 build/signoff/srm_top_e0.log; exit $$status
 
-e0_t0: e0_top_gds e0_power_table
+e0_t0: e0_power_table
+	@$(call e0_merge,srm_top_t0_e0)
 	@mkdir -p build/signoff
 	@status=0; $(call signoff_run,srm_top_t0_e0,$(E0_TOP_CORES)) || status=1; tail -n 1 build/signoff/srm_top_t0_e0.log; exit $$status
 

@@ -67,6 +67,23 @@ srm_lane_d0,setup_slack_ns,0.008226
 srm_lane_d0,synth_cells,11296
 srm_lane_d0,timed_endpoints,9782
 srm_lane_d0,wire_length_um,167006
+srm_lane_e0,bench_cycles,6971
+srm_lane_e0,bench_idle_latency_cycles,15
+srm_lane_e0,bench_sack_lost_cycles,0
+srm_lane_e0,bench_stream_end_ns,7361
+srm_lane_e0,bench_stream_start_ns,1957
+srm_lane_e0,cell_area_um2,2024.21
+srm_lane_e0,core_area_um2,3605.2
+srm_lane_e0,die_area_um2,10103.4
+srm_lane_e0,excepted_endpoints,0
+srm_lane_e0,exceptions,2
+srm_lane_e0,hold_slack_ns,0.009605
+srm_lane_e0,period_ns,1.0811
+srm_lane_e0,power_mw,16.2084
+srm_lane_e0,setup_slack_ns,0.008382
+srm_lane_e0,synth_cells,11614
+srm_lane_e0,timed_endpoints,9790
+srm_lane_e0,wire_length_um,167042
 srm_top,bench_cycles,6947
 srm_top,bench_idle_latency_cycles,15
 srm_top,bench_sack_lost_cycles,0
@@ -237,3 +254,20 @@ srm_xlate_d0,setup_slack_ns,0.004523
 srm_xlate_d0,synth_cells,11637
 srm_xlate_d0,timed_endpoints,11952
 srm_xlate_d0,wire_length_um,128026
+srm_xlate_e0,bench_cycles,6971
+srm_xlate_e0,bench_idle_latency_cycles,15
+srm_xlate_e0,bench_sack_lost_cycles,0
+srm_xlate_e0,bench_stream_end_ns,7361
+srm_xlate_e0,bench_stream_start_ns,1957
+srm_xlate_e0,cell_area_um2,2157.53
+srm_xlate_e0,core_area_um2,3979.41
+srm_xlate_e0,die_area_um2,10482.4
+srm_xlate_e0,excepted_endpoints,0
+srm_xlate_e0,exceptions,2
+srm_xlate_e0,hold_slack_ns,0.009772
+srm_xlate_e0,period_ns,1.0811
+srm_xlate_e0,power_mw,36.6455
+srm_xlate_e0,setup_slack_ns,0.00541
+srm_xlate_e0,synth_cells,11823
+srm_xlate_e0,timed_endpoints,11970
+srm_xlate_e0,wire_length_um,128069
