@@ -588,7 +588,8 @@ configurations).
      - Each gate is either an ICGx5 at the macro's pin, behind the macro's
        own leaf buffer, or an ICGx2 ahead of that buffer, chosen from the
        path table. The enable paths are tabulated at SS and FF in both
-       modes, and the clock-slew check covers the SRAM and gate clock pins.
+       modes, and the clock-slew check holds every SRAM clock pin at every
+       corner.
      - run G1 (trial: gate delay, pin slew, enable slack); ``e0_timing``
        path tables; ``own_clock_slew``
    * - ER2

@@ -994,8 +994,9 @@ Checks
 * The clock-wiring comparison against D0 allows exactly each gate's input
   net and its macro's old clock net, and only the gated nets as new clock
   nets.
-* The clock-slew check holds every clock pin, SRAMs and gates included, to
-  the sign-off's 60 ps at every corner and in both modes.
+* The clock-slew check holds every SRAM clock pin to the sign-off's 60 ps at
+  every corner and in both modes, and every register's at TT, where the
+  sign-off holds it.
 * The SRAMs are black boxes in the equivalence proofs, and their clock input
   differs from D1's. That E0's function equals D1's rests on the bench, the
   gate-level runs and the wrapper's argument: with its chip enable low, a

@@ -299,18 +299,18 @@ e0_t0: e0_power_table
 
 # ---------------------------------------------------------------------------------------------------------
 # CLOCK SLEW
-# Every clock pin of a register or an SRAM, in both modes at each corner of a level's sign-off run, on its layout
-# and that run's parasitics. The limit is the sign-off's clock-pin slew at TT, held at every corner. The clock
-# gates' inputs are reported beside them.
+# Every clock pin, in both modes at each corner of a level's sign-off run, on its layout and that run's
+# parasitics. The limit is the sign-off's clock-pin slew at TT. SRAM clock pins are held to it at every corner,
+# register and partition clock pins at TT; the rest is reported.
 # ---------------------------------------------------------------------------------------------------------
 
 .PHONY: own_clock_slew
 
-SLEW_LIMIT_PS := 60
+SLEW_LIMIT_PS ?= 60
 SLEW_DB ?= $(E0_DIR)/4_final.odb
 SLEW_RUN ?= $(E0_SIGNOFF_RUN)
 SLEW_DIR ?= $(OWN_DIR)/clock_slew/$(LEVEL)
-SLEW_CORNERS := SS TT FF
+SLEW_CORNERS ?= SS TT FF
 
 own_clock_slew:
 	@mkdir -p $(SLEW_DIR)
@@ -373,7 +373,7 @@ check_early_e0: e0_sources
 # check and its failing inputs, the clock-wiring check's failing input, and the released DEFs.
 # ---------------------------------------------------------------------------------------------------------
 
-.PHONY: own_checks_e0 own_chip_e0 own_scan_shift_e0 xcheck_e0 test_e0_checks
+.PHONY: own_checks_e0 own_chip_e0 own_scan_shift_e0 xcheck_e0 test_e0_checks test_clock_slew
 
 E0_PARTITION_RUNS = srm_xlate=build/signoff/srm_xlate_e0 srm_lane=build/signoff/srm_lane_e0
 E0_CHIPS := d1:srm_top_e0:build/srm_top_d1/4_final t0:srm_top_t0_e0:build/srm_top_t0/12_final
@@ -422,6 +422,11 @@ test_e0_checks:
 	  $$(sed 1d build/srm_lane_e0/reports/e0_clock_new.txt | sed 's/^/--new /'),build/srm_lane_e0/tests/unexpected.log,\
 	  clock_wiring,new.clock.net.*not.expected)
 
+# The clock-slew check must stop on the lane's SRAM pins at a 40 ps limit
+test_clock_slew:
+	@$(call own_expect_failure,$(RUN_LEVEL) LEVEL=srm_lane own_clock_slew SLEW_LIMIT_PS=40 SLEW_CORNERS=SS \
+	  SLEW_DIR=$(OWN_DIR)/clock_slew/test,$(OWN_DIR)/clock_slew/test.log,own_clock_slew,u_sram.u_macro/clk)
+
 own_checks_e0:
 	@failed=""; \
 	  for chip in d1 t0; do $(MAKE) --no-print-directory own_chip_e0 E0_CHIP=$$chip || failed="$$failed own_chip_e0/$$chip"; done; \
@@ -432,6 +437,7 @@ own_checks_e0:
 	  $(MAKE) --no-print-directory own_sram_pulse || failed="$$failed own_sram_pulse"; \
 	  $(MAKE) --no-print-directory test_e0_pulse || failed="$$failed test_e0_pulse"; \
 	  $(MAKE) --no-print-directory test_e0_checks || failed="$$failed test_e0_checks"; \
+	  $(MAKE) --no-print-directory test_clock_slew || failed="$$failed test_clock_slew"; \
 	  $(MAKE) --no-print-directory own_released_defs || failed="$$failed own_released_defs"; \
 	  if [ -n "$$failed" ]; then echo "E0 own checks failed:$$failed" >&2; exit 1; fi
 

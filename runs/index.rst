@@ -387,6 +387,36 @@ netlists were not kept have no size figure.
      - 0
      - as T2
      - as T2
+   * - G1
+     - ``srm_lane``, ``srm_xlate``
+     - power breakdown of release 1.4's runs, duty, one gate a partition routed, power check alone
+     - not signed off
+     -
+     -
+     -
+     - not run
+     - as D0
+     -
+   * - G2
+     - ``srm_lane``, ``srm_xlate``
+     - E0: five ECO rounds on the D0 partitions, whole sign-off of each, recorded
+     - +8.4 (lane), +5.4 (translation) at 1081.1
+     - 0
+     - +9.6, +9.8 FF
+     - held route
+     - 0
+     - as D0
+     - D0's plus 7 (lane), 11 (translation)
+   * - G3
+     - ``srm_top_e0``, ``srm_top_t0_e0``
+     - D1's and T0's tops signed off on the E0 partitions, recorded
+     - G3_SETUP
+     - 0
+     - G3_HOLD
+     - 0
+     - 0
+     - 9,397 (D1 RTL)
+     - as X1 and T2
 
 R1 to R3 and R7 rows give the flow's own routed timing; R4, R6 and A0 setup
 at 1219.5 ps and hold come from the whole sign-off runs, setup at 1176.5 ps
@@ -409,6 +439,8 @@ five steppings with the release bars), ``t1_t0_floorplan.rst`` (the T0
 arrangements at global route and the path table; flow timing on the layout's
 constraints), ``t2_t0_closure.rst`` (the T0 top's rounds and sign-off),
 ``v5_release.rst`` (the release run of release 1.4, every configuration of the
-six steppings with the release bars).
+six steppings with the release bars), ``g1_e0_breakdown_trial.rst`` (E0's power
+breakdown, duties and trial gates), ``g2_e0_rounds.rst`` (E0's rounds on the
+partitions), ``g3_e0_signoff.rst`` (E0's four configurations signed off).
 ``signoff.csv`` holds the figures of the whole runs, written by
 ``signoff run --record``.

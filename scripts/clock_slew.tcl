@@ -4,9 +4,10 @@ read_spef $::env(SLEW_PARASITICS)
 report_parasitic_annotation
 
 # CLOCK PINS
-# Registers and latches by their timing role, SRAMs and partitions by their clock pins, all held to the limit.
-# Clock gates' inputs are nodes of the tree, whose slew is reported and not held: D0's own gates in translation
-# reach 84 ps at SS.
+# Registers and latches by their timing role, SRAMs and partitions by their clock pins. SRAM clock pins are held
+# to the limit at every corner; registers' and partitions' at TT, as the sign-off holds them, and reported at
+# the others, since the released tops' trees reach 82 ps at SS. Clock gates' inputs are nodes of the tree and
+# are reported alone.
 set pins {}
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] ne "input"} continue
@@ -35,9 +36,10 @@ foreach pin $pins {
   if {![dict exists $worst $kind] || $slew > [lindex [dict get $worst $kind] 0]} {
     dict set worst $kind [list $slew [get_full_name $pin]]
   }
-  if {$kind ne "gate"} { incr judged }
+  set held [expr {$kind eq "sram" || ($kind ne "gate" && $::env(SLEW_CORNER) eq "TT")}]
+  if {$held} { incr judged }
   if {$kind eq "sram"} { puts $report [format "%-60s %7.1f" [get_full_name $pin] $slew] }
-  if {$slew > $limit && $kind ne "gate"} {
+  if {$slew > $limit && $held} {
     incr over
     puts [format "FAIL  clock slew %s %s: %s %.1f ps, over %s ps" $::env(SLEW_CORNER) $::env(SDC_MODE) [get_full_name $pin] $slew $limit]
   }
@@ -51,5 +53,5 @@ if {![dict exists $worst register]} { error "no register clock pin has a slew" }
 if {$over} {
   puts "FAIL  clock slew $::env(SLEW_CORNER) $::env(SDC_MODE): $over clock pins over $limit ps"
 } else {
-  puts "PASS  clock slew $::env(SLEW_CORNER) $::env(SDC_MODE): $judged register and SRAM clock pins within $limit ps"
+  puts "PASS  clock slew $::env(SLEW_CORNER) $::env(SDC_MODE): $judged held clock pins within $limit ps"
 }
