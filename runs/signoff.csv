@@ -169,6 +169,23 @@ srm_top_d1,setup_slack_ns,0.029097
 srm_top_d1,synth_cells,9397
 srm_top_d1,timed_endpoints,19636
 srm_top_d1,wire_length_um,152358
+srm_top_e0,bench_cycles,6971
+srm_top_e0,bench_idle_latency_cycles,15
+srm_top_e0,bench_sack_lost_cycles,0
+srm_top_e0,bench_stream_end_ns,7361
+srm_top_e0,bench_stream_start_ns,1957
+srm_top_e0,cell_area_um2,2541.8
+srm_top_e0,core_area_um2,72690.8
+srm_top_e0,die_area_um2,74000
+srm_top_e0,excepted_endpoints,0
+srm_top_e0,exceptions,2
+srm_top_e0,hold_slack_ns,0.007827
+srm_top_e0,period_ns,1.0811
+srm_top_e0,power_mw,103.511
+srm_top_e0,setup_slack_ns,0.029097
+srm_top_e0,synth_cells,9397
+srm_top_e0,timed_endpoints,19636
+srm_top_e0,wire_length_um,152358
 srm_top_t0,bench_cycles,6971
 srm_top_t0,bench_idle_latency_cycles,15
 srm_top_t0,bench_sack_lost_cycles,0
@@ -186,6 +203,23 @@ srm_top_t0,setup_slack_ns,0.023669
 srm_top_t0,synth_cells,9397
 srm_top_t0,timed_endpoints,19636
 srm_top_t0,wire_length_um,173153
+srm_top_t0_e0,bench_cycles,6971
+srm_top_t0_e0,bench_idle_latency_cycles,15
+srm_top_t0_e0,bench_sack_lost_cycles,0
+srm_top_t0_e0,bench_stream_end_ns,7361
+srm_top_t0_e0,bench_stream_start_ns,1957
+srm_top_t0_e0,cell_area_um2,2626.82
+srm_top_t0_e0,core_area_um2,73113.6
+srm_top_t0_e0,die_area_um2,74400
+srm_top_t0_e0,excepted_endpoints,0
+srm_top_t0_e0,exceptions,2
+srm_top_t0_e0,hold_slack_ns,0.005811
+srm_top_t0_e0,period_ns,1.0811
+srm_top_t0_e0,power_mw,103.605
+srm_top_t0_e0,setup_slack_ns,0.023669
+srm_top_t0_e0,synth_cells,9397
+srm_top_t0_e0,timed_endpoints,19636
+srm_top_t0_e0,wire_length_um,173153
 srm_xlate,bench_cycles,6947
 srm_xlate,bench_idle_latency_cycles,15
 srm_xlate,bench_sack_lost_cycles,0
