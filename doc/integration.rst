@@ -510,16 +510,16 @@ top.
      - E0
    * - lane
      - 24.06 mW
-     - LANE_E0 mW
+     - 16.21 mW
    * - translation
      - 44.32 mW
-     - XLATE_E0 mW
+     - 36.65 mW
    * - block, D1's top
      - 142.58 mW
-     - TOP_E0 mW
+     - 103.51 mW (run G3)
    * - block, T0's top
      - 142.68 mW
-     - T0_E0 mW
+     - 103.61 mW (run G3)
 
 These figures are estimates. The SRAM power is the kit's Liberty clock energy
 (1.345 pJ an edge, now only at enabled edges) and the specification's fixed
