@@ -299,3 +299,16 @@ Make targets
    * - ``make test_eco_checks``
      - the round's own checks on failing inputs: stale sign-off parasitics, a layout over the instance share and
        a netlist with one gate changed
+
+E0 gates
+--------
+
+E0 (``eco/e0.mk``) adds one integrated clock gate in front of each SRAM of the routed D0 partitions, enabled by
+the SRAM's chip enable and with ``scan_en`` as its test enable (Derwent-SRM plan, E0 outline). The stage
+``1_gates`` (``eco/e0_gates.tcl``) finds the SRAMs, their clock leaves, chip-enable nets and the nearest net of
+the scan enable's tree by query, places each gate in a run of fillers near its macro whose pin and cut layers
+are free and whose lowest routing layer has no wire over it, and names it after the wrapper's gate
+(``u_gate.u_icg``). The same stage adds the hold buffers and the threshold swap that the level lists. Routing
+then follows D0's spares: every wire held, only the changed nets routed, their wiring spliced in. The E0 build
+fails unless the only changed clock nets are each gate's input net and its SRAM's old clock net, and the only
+new ones the gated nets.
