@@ -792,7 +792,9 @@ signoff.srm_top: signoff.srm_lane signoff.srm_xlate signoff.a0_srm_top
 	@$(call signoff_step,$(call signoff_command,srm_top,$(SIGNOFF_TOP_CORES)),srm_top)
 
 # B0
-# Each round starts from its level's A0 run, and the top's from the partitions' rounds
+# Each round starts from its level's A0 run, and the top's from the partitions' rounds. The B0 partitions'
+# layouts equal A0's, and the A0 top's levels check takes the run found for their GDS, which must be A0's, so
+# their runs wait for the A0 top's.
 signoff.b0_srm_lane: signoff.srm_lane
 	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_lane eco)
 signoff.b0_srm_xlate: signoff.srm_xlate
@@ -800,9 +802,9 @@ signoff.b0_srm_xlate: signoff.srm_xlate
 signoff.b0_srm_top: signoff.srm_top signoff.b0_srm_lane signoff.b0_srm_xlate
 	@$(call signoff_step,$(RUN_LEVEL) LEVEL=srm_top eco ECO_BUILD_PARTITIONS=0)
 
-signoff.srm_lane_b0: signoff.b0_srm_lane
+signoff.srm_lane_b0: signoff.b0_srm_lane | signoff.srm_top
 	@$(call signoff_step,$(call signoff_command,srm_lane_b0,$(SIGNOFF_PARTITION_CORES)),srm_lane_b0)
-signoff.srm_xlate_b0: signoff.b0_srm_xlate
+signoff.srm_xlate_b0: signoff.b0_srm_xlate | signoff.srm_top
 	@$(call signoff_step,$(call signoff_command,srm_xlate_b0,$(SIGNOFF_PARTITION_CORES)),srm_xlate_b0)
 signoff.srm_top_b0: signoff.b0_srm_top signoff.srm_lane_b0 signoff.srm_xlate_b0
 	@$(call signoff_step,$(call signoff_command,srm_top_b0,$(SIGNOFF_TOP_CORES),$(B0_SIGNOFF_VARS)),srm_top_b0)

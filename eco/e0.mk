@@ -346,7 +346,7 @@ e0_pictures:
 # CI
 # The E0 copy's design and bench groups at the top and the partitions' design groups, and the early runs of
 # the four E0 levels: the partitions on the synthesis of the E0 RTL, the tops on D1's with A0's partition views
-# standing in, whose ports are the same
+# standing in, whose ports are the same. Each pair runs side by side on 4 cores a run.
 # ---------------------------------------------------------------------------------------------------------
 
 .PHONY: check_function_e0 check_early_e0
@@ -357,13 +357,19 @@ check_function_e0: e0_sources
 	signoff run signoff/srm_xlate_e0.toml --only design -j $(SIGNOFF_CORES) --out build/signoff/ci_design_srm_xlate_e0
 
 check_early_e0: e0_sources
-	@for level in srm_lane srm_xlate; do $(RUN_LEVEL) LEVEL=$$level e0_synth || exit 1; \
-	  signoff run signoff/$${level}_e0.toml --early build/$${level}_e0/synth.v -j $(SIGNOFF_CORES) \
-	    --out build/signoff/ci_early_$${level}_e0 || exit 1; done
+	@for level in srm_lane srm_xlate; do \
+	  { $(RUN_LEVEL) LEVEL=$$level -o e0_sources e0_synth && signoff run signoff/$${level}_e0.toml --early build/$${level}_e0/synth.v \
+	    -j 4 --out build/signoff/ci_early_$${level}_e0; } > build/signoff/ci_early_$${level}_e0.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	tail -qn 1 build/signoff/ci_early_srm_lane_e0.log build/signoff/ci_early_srm_xlate_e0.log; exit $$status
 	@$(RUN_LEVEL) LEVEL=srm_top d1_synth
 	@for top in srm_top_e0 srm_top_t0_e0; do \
 	  signoff run signoff/$$top.toml --early build/srm_top_d1/synth.v -D lane_views=build/srm_lane/views \
-	    -D xlate_views=build/srm_xlate/views -j $(SIGNOFF_CORES) --out build/signoff/ci_early_$$top || exit 1; done
+	    -D xlate_views=build/srm_xlate/views -j 4 --out build/signoff/ci_early_$$top > build/signoff/ci_early_$$top.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	tail -qn 1 build/signoff/ci_early_srm_top_e0.log build/signoff/ci_early_srm_top_t0_e0.log; exit $$status
 
 # ---------------------------------------------------------------------------------------------------------
 # E0 OWN CHECKS
