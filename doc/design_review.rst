@@ -666,4 +666,5 @@ configurations).
        -k signoff``. Every run takes 7 cores, so at most two sign-off runs
        and about 15 threads run at once. A failing step stops only the steps
        that read its files, and the end lists every step that did not pass.
-     - release run of release 1.5 (its time in the record)
+     - run V6 (not a release: stopped, and over the time target at the
+       rate measured); the release run of release 1.5

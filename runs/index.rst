@@ -410,13 +410,24 @@ netlists were not kept have no size figure.
    * - G3
      - ``srm_top_e0``, ``srm_top_t0_e0``
      - D1's and T0's tops signed off on the E0 partitions, recorded
-     - G3_SETUP
+     - +29.1 (D1's top), +23.7 (T0's) at 1081.1
      - 0
-     - G3_HOLD
-     - 0
+     - +7.8, +5.8 FF
+     - released layouts
      - 0
      - 9,397 (D1 RTL)
      - as X1 and T2
+   * - V6
+     - all
+     - first whole run with E0, clean clone of 27621f0, make -j2 -k signoff with the release bars; A0 top
+       failed on levels (schedule order), E0 partitions passed, stopped at 07:40 before D1's and E0's tops; not a release
+     - as earlier runs where reached
+     -
+     -
+     - 0
+     - 0
+     - as earlier runs
+     - as earlier runs
 
 R1 to R3 and R7 rows give the flow's own routed timing; R4, R6 and A0 setup
 at 1219.5 ps and hold come from the whole sign-off runs, setup at 1176.5 ps
@@ -441,6 +452,7 @@ constraints), ``t2_t0_closure.rst`` (the T0 top's rounds and sign-off),
 ``v5_release.rst`` (the release run of release 1.4, every configuration of the
 six steppings with the release bars), ``g1_e0_breakdown_trial.rst`` (E0's power
 breakdown, duties and trial gates), ``g2_e0_rounds.rst`` (E0's rounds on the
-partitions), ``g3_e0_signoff.rst`` (E0's four configurations signed off).
+partitions), ``g3_e0_signoff.rst`` (E0's four configurations signed off),
+``v6_release_attempt.rst`` (the first whole run with E0, stopped, not a release).
 ``signoff.csv`` holds the figures of the whole runs, written by
 ``signoff run --record``.

@@ -28,8 +28,11 @@ copies of the frozen files. D1 and T0 have top configurations only; E0 has
 The current release is 1.4, commit a7cf4f3 (tag v1.4), run V5
 ([runs/v5_release.rst](runs/v5_release.rst)). E0 meets its power goal in both
 chips: 103.51 mW on D1's top and 103.61 mW on T0's, against at most 121.2 mW
-and D1's 142.58 mW (run G3). Release 1.5 adds E0 and is made by one whole
-`make signoff` with the release bars from a clean clone of its tag (run V6).
+and D1's 142.58 mW (run G3). Release 1.5, which adds E0, is not made yet.
+Its first whole run, V6 at 27621f0
+([runs/v6_release_attempt.rst](runs/v6_release_attempt.rst)), failed the A0
+top's `levels` check through the new schedule's order (fixed in 9ce38f7, not
+yet run whole) and was stopped before its end.
 
 Signed off, SIGNOFF PASS with every own check passing: A0 at all three
 levels, C0's lane and translation, D0 at all three levels, D1 and T0 (tops),
