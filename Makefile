@@ -903,7 +903,15 @@ $(foreach stepping,$(SIGNOFF_ALL_STEPPINGS),\
 $(addprefix signoff.,$(SIGNOFF_ALL_STEPPINGS)):
 	@$(call signoff_gather,$(SIGNOFF_STEPS_$(patsubst signoff.%,%,$@)))
 
-signoff: $(addprefix signoff.,$(SIGNOFF_STEPS))
+# make starts ready steps in the order of the goal's prerequisites. The chain of tops from A0 to E0 sets the
+# run's length, so its steps and those that feed it come first; B0's and the C0 top's runs, which nothing but
+# their own checks reads, fill the slots that the chain leaves. Run V6, in stepping order, held D0's top for
+# 44 minutes behind them.
+SIGNOFF_FIRST := a0_srm_lane a0_srm_xlate a0_srm_top srm_lane srm_xlate srm_top c0_srm_xlate c0_srm_lane \
+  c0_srm_top d0_srm_lane d0_srm_xlate d1_synth d0_srm_top t0_layout d1_srm_top t0_srm_top own_checks \
+  own_checks_d1 own_checks_t0 e0_srm_lane e0_srm_xlate e0_srm_top e0_t0
+SIGNOFF_ORDER = $(filter $(SIGNOFF_STEPS),$(SIGNOFF_FIRST)) $(filter-out $(SIGNOFF_FIRST),$(SIGNOFF_STEPS))
+signoff: $(addprefix signoff.,$(SIGNOFF_ORDER))
 	@$(call signoff_gather,$(SIGNOFF_STEPS))
 
 # ---------------------------------------------------------------------------------------------------------
