@@ -483,9 +483,11 @@ e0_top_views:
 	  test -s $(E0_TOP_DIR)/views/srm_top_$$corner.latency; \
 	done
 
+# The SPEF stands on the call's first line: a line break inside an argument reaches the shell, which then
+# runs the path as a command
+E0_TOP_SPEF = $(CURDIR)/build/signoff/$(E0_TOP)/parasitics/SS.spef
 handoff_e0_top: e0_top_views
-	@$(call handoff_copy,$(HANDOFF_DIR)/e0/$(E0_TOP),$(E0_TOP_DB),$(E0_TOP_DIR)/views,\
-	  $(CURDIR)/build/signoff/$(E0_TOP)/parasitics/SS.spef,\
+	@$(call handoff_copy,$(HANDOFF_DIR)/e0/$(E0_TOP),$(E0_TOP_DB),$(E0_TOP_DIR)/views,$(E0_TOP_SPEF),\
 	  CLOCK_PERIOD=$(D0_PERIOD) ADDITIONAL_LIBS="$(addsuffix _SS.lib,$(E0_PARTITION_VIEWS))")
 	@cp $(CURDIR)/$(E0_TOP_GDS_$(E0_TOP)) $(HANDOFF_DIR)/e0/$(E0_TOP)/srm_top.gds
 	@for corner in SS TT FF; do \
