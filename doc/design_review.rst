@@ -568,7 +568,7 @@ Rows ER1 to ER3 and EL1 to EL5 come from a review of the plan for stepping
 E0, every SRAM clock gated by its chip enable by ECO on the D0 partitions.
 Rows RV18 and RV19 come from a reading of release 1.4. E0's runs are G1 (power
 breakdown and trial), G2 (the ECO rounds) and G3 (sign-off of the four
-configurations).
+configurations); V7 is release 1.5's run.
 
 .. list-table::
    :header-rows: 1
@@ -667,4 +667,6 @@ configurations).
        and about 15 threads run at once. A failing step stops only the steps
        that read its files, and the end lists every step that did not pass.
      - run V6 (not a release: stopped, and over the time target at the
-       rate measured); the release run of release 1.5
+       rate measured); run V7, release 1.5: the whole run in 4 h 2 min,
+       within the target; make's order gives the chain of tops priority only
+       in part (D1's top waited 37 minutes for a job)

@@ -429,6 +429,17 @@ netlists were not kept have no size figure.
      - as earlier runs
      - as earlier runs
 
+   * - V7
+     - all
+     - release 1.5: clean clone of a92078c, make -j2 -k signoff with the release bars, 4 h 2 min
+     - as X1, T2, D1, C1, G2 and G3
+     -
+     -
+     - 0
+     - 0
+     - as earlier runs
+     - as earlier runs
+
 R1 to R3 and R7 rows give the flow's own routed timing; R4, R6 and A0 setup
 at 1219.5 ps and hold come from the whole sign-off runs, setup at 1176.5 ps
 from the flow. Records: ``s1_first_synthesis.rst``, ``p1_first_placement.rst``,
@@ -453,6 +464,8 @@ constraints), ``t2_t0_closure.rst`` (the T0 top's rounds and sign-off),
 six steppings with the release bars), ``g1_e0_breakdown_trial.rst`` (E0's power
 breakdown, duties and trial gates), ``g2_e0_rounds.rst`` (E0's rounds on the
 partitions), ``g3_e0_signoff.rst`` (E0's four configurations signed off),
-``v6_release_attempt.rst`` (the first whole run with E0, stopped, not a release).
+``v6_release_attempt.rst`` (the first whole run with E0, stopped, not a release),
+``v7_release.rst`` (the release run of release 1.5, every configuration of the
+seven steppings with the release bars).
 ``signoff.csv`` holds the figures of the whole runs, written by
 ``signoff run --record``.

@@ -25,26 +25,24 @@ copies of the frozen files. D1 and T0 have top configurations only; E0 has
 
 ## Status
 
-The current release is 1.4, commit a7cf4f3 (tag v1.4), run V5
-([runs/v5_release.rst](runs/v5_release.rst)). E0 meets its power goal in both
-chips: 103.51 mW on D1's top and 103.61 mW on T0's, against at most 121.2 mW
-and D1's 142.58 mW (run G3). Release 1.5, which adds E0, is not made yet.
-Its first whole run, V6 at 27621f0
-([runs/v6_release_attempt.rst](runs/v6_release_attempt.rst)), failed the A0
-top's `levels` check through the new schedule's order (fixed in 9ce38f7, not
-yet run whole) and was stopped before its end.
+The current release is 1.5, commit a92078c (tag v1.5), run V7
+([runs/v7_release.rst](runs/v7_release.rst)): the whole `make -j2 -k signoff`
+with the release bars from a clean clone, 4 h 2 min. It adds E0, which meets
+its power goal in both chips: 103.51 mW on D1's top and 103.61 mW on T0's,
+against at most 121.2 mW and D1's 142.58 mW.
 
 Signed off, SIGNOFF PASS with every own check passing: A0 at all three
 levels, C0's lane and translation, D0 at all three levels, D1 and T0 (tops),
-and E0's four configurations (runs G2 and G3, layouts of a516a79).
+and E0's four configurations, all in run V7.
 
 Not signed off: B0 at all three levels and the C0 top. Their rounds changed
 nothing, and the sign-off command's frozen check stops on such a round
-("frozen.start is the final layout itself", signoff 1.6d). `signoff/pending`
+("frozen.start is the final layout itself", signoff 1.6d, tried again in
+V7). `signoff/pending`
 lists them on `tool:` rows; the instance diff and the equivalence proof stand
 in.
 
-Releases 1.0 to 1.4 are runs V1 to V5, listed in [runs/index.rst](runs/index.rst).
+Releases 1.0 to 1.5 are runs V1 to V5 and V7 (V6 was stopped), listed in [runs/index.rst](runs/index.rst).
 
 ## Targets
 
@@ -62,7 +60,7 @@ Releases 1.0 to 1.4 are runs V1 to V5, listed in [runs/index.rst](runs/index.rst
 | SLVT share of cells | at most 32% per level | 11.1% / 16.3% / 4.4% | as A0 | 11.7% / 16.2% / 4.4% | 11.6% / 16.0% / 4.4% | top 4.4% | top 5.7% | 11.6% / 16.0%, tops as D1, T0 |
 | static IR drop (sums) | 3% per rail; 1.0% a partition, 2.0% the top | 1.84%, 1.92% | 1.89%, 1.97% | 2.00%, 2.08% | as C0 | as D0 | 1.96%, 2.04% | 1.47%, 1.68% (T0's 1.44%, 1.64%) |
 | instances changed | at most 4% per level | base layout | 0 | 226 / 20 / 0 | spares 1.45% / 1.47% / 1.46%, top patch 128 cells | 0 cells, 5 rewired | new top | 0.10% / 0.16%, tops 0 |
-| sign-off verdict | SIGNOFF PASS | PASS (V5) | frozen row open | PASS, PASS, top frozen row open | PASS (V5) | PASS (V5) | PASS (V5) | PASS (G3) |
+| sign-off verdict | SIGNOFF PASS | PASS (V7) | frozen row open | PASS, PASS, top frozen row open | PASS (V7) | PASS (V7) | PASS (V7) | PASS (V7) |
 
 Two or three figures in a cell are lane / translation / top; IR sums are top
 plus translation or lane. Columns come from runs A0 (9ae9b21), E1 (8e46d06),
