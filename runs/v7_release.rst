@@ -243,5 +243,5 @@ CI
 
 ``.ci/run`` from a clean clone of a92078c with an empty ``HOME``, alone on
 the machine after this run: passed in 1,024 s (17 min), under the
-20-minute limit. Release 1.4 and runs V6 gave CI times only beside a
+20-minute limit. Release 1.4's run and run V6 gave CI times only beside a
 release run.
