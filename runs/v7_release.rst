@@ -63,7 +63,9 @@ release bars and failed on slack, as in runs C1 and V3 to V6.
 Every A0 to T0 DEF of the clone equals release 1.4's (``scripts/released_defs
 --build``: "all 15 equal release 1.4 byte for byte", at 11:18). The E0
 partitions' DEFs equal run G2's byte for byte (SHA-256 8e9ae5ca... for the
-lane, aea1fc01... for translation), and their runs give G2's figures.
+lane, aea1fc01... for translation), and their runs give G2's figures. Setup
+WNS, hold WNS and power of every A0 to T0 run equal release 1.4's run V5
+report for report.
 
 .. list-table::
    :header-rows: 1

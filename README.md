@@ -64,7 +64,8 @@ Releases 1.0 to 1.5 are runs V1 to V5 and V7 (V6 was stopped), listed in [runs/i
 
 Two or three figures in a cell are lane / translation / top; IR sums are top
 plus translation or lane. Columns come from runs A0 (9ae9b21), E1 (8e46d06),
-C1 (11042a2), D1, X1, T2 (7e815ba), and G2 and G3 (layouts of a516a79). SRAM timing and
+C1 (11042a2), D1, X1, T2 (7e815ba), and G2 and G3 (layouts of a516a79); run V7
+gave the same setup, hold and power figures at every configuration. SRAM timing and
 power are estimates, since the kit's SRAM views are typical only (10% derate).
 
 ## Known weaknesses
