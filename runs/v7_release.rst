@@ -153,8 +153,9 @@ the first entry of ``sack_ready``'s rising clock-to-output table is 465.6 ps
 at SS and 263.6 ps at FF, as D0's in release 1.4. The handoff of E0's tops
 failed before commit a92078c: a line break inside a make call's argument
 reached the shell, which ran the SPEF's path as a command. It was found by
-running ``make handoff_e0`` on run G3's build before this run, and mended in
-a92078c.
+running ``make handoff_e0`` on run G3's build while a first start of this
+run at 457971a was in its A0 layouts; that start was stopped after four
+minutes, and the run began again at a92078c.
 
 The frozen rows, tried again
 ----------------------------
