@@ -179,9 +179,9 @@ Scheduler port
 The scheduler acts on an update in the cycle it arrives. ``upd_valid`` and
 ``upd_data`` are valid 35% of the period after the mean clock arrival, and
 ``upd_ready`` may arrive as late as 65% of the period after it. The
-scheduler asserts ``upd_ready`` only in a cycle in which it takes the update,
-and it may compute ``upd_ready`` from ``upd_valid`` and ``upd_data`` within
-that cycle (Derwent-SRM interface, section Update port).
+scheduler may raise ``upd_ready`` in any cycle, and it may compute
+``upd_ready`` from ``upd_valid`` and ``upd_data`` within that cycle
+(Derwent-SRM interface, section Update port).
 
 The scheduler shares the block's clock, so with C0, D0 or D1 it runs at
 925 MHz as well, and the update port leaves it 702.7 ps of the 1081.1 ps

@@ -178,7 +178,7 @@ Ports
      - in
      - 37
      -
-     - scan chain inputs
+     - scan chain inputs, ignored while ``scan_en`` is 0
    * - ``scan_out``
      - out
      - 37
@@ -221,6 +221,7 @@ Once ``upd_valid`` is high, it stays high and ``upd_data`` stays unchanged
 until the update is transferred or a core reset starts. ``upd_ready`` pops the
 output stage in the cycle it is high, so an update is transferred at the first
 edge with both signals high and is never offered twice. ``upd_ready`` may be
+high while ``upd_valid`` is low, and then has no effect. ``upd_ready`` may be
 computed from ``upd_valid`` and ``upd_data`` of the same cycle.
 
 AXI4-Lite port
@@ -562,7 +563,8 @@ write of connection ``conn`` stores its codewords with bit ``bit`` of the
 1. Both bits then fall in the same codeword. Writes by a range and by an open
 connection count. The initialisation after reset does not, and neither does
 a range to a poisoned line, which writes nothing. The hardware clears ``arm``
-once the error has been stored.
+once the error has been stored, at the latest at the edge at which the first
+update that shows the error is transferred.
 
 The next range of ``conn`` after the one whose write stored the error sees
 it, however closely it follows. A single-bit error is then reported once as
@@ -658,9 +660,9 @@ Registers and core traffic
   response is counted.
 * An injection armed by a write lands on the first qualifying line write of
   ``conn`` after the arm reaches the lane. A range of that connection that is
-  in the block when the write's response is transferred may or may not be the
-  one that gets it. When no range of ``conn`` is in the block, the first range
-  or open connection of ``conn`` after the response gets it.
+  in the block at the edge at which the write's ``s_axi_bvalid`` rises may or
+  may not be the one that gets it. Otherwise the first range or open
+  connection of ``conn`` transferred after that edge gets it.
 * Writing ``arm`` 0 withdraws an injection that has not been stored. One that
   is being stored at that moment may still be stored. A write that sets
   ``arm`` in the cycle in which the hardware clears it wins, and it arms a
@@ -846,7 +848,8 @@ Throughput and latency
 Latency counts the cycles from the SACK block's transfer edge to the update's
 transfer edge. Derwent-SRM is idle when no update is outstanding and no SACK
 block or append-port word has been transferred in the last 20 cycles. Traffic
-that stays on one bank runs at half the SACK rate.
+that stays on one bank runs at no less than half the SACK rate, and at the
+full rate while it stays on one connection.
 
 Power
 =====
@@ -876,16 +879,19 @@ clocks must run while either reset is low.
      - effect on the other domain
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - Clears rings, path words, queues, event counters and ``ECC_ERROR``
-       (D0), and loses the updates in flight. ``sack_ready``, ``seg_ready`` and ``upd_valid``
-       fall at the first edge that samples ``rst_n`` low. After ``rst_n``
-       rises, translation and the lanes write every ring slot, path word
-       and line in 256 cycles. ``sack_ready`` and ``seg_ready`` rise at the
+     - Clears rings, path words and queues, and loses the updates in
+       flight. ``sack_ready``, ``seg_ready`` and ``upd_valid`` fall at the
+       first edge that samples ``rst_n`` low. The event counters,
+       ``ECC_ERROR`` (D0) and ``STATUS.init_done`` are cleared at the second
+       edge that samples ``rst_n`` low. After ``rst_n`` rises, translation
+       and the lanes write every ring slot, path word and line in 256
+       cycles. ``sack_ready`` and ``seg_ready`` rise at the
        260th ``clk`` edge after the first edge that samples ``rst_n`` high.
      - The AXI port keeps working. Counters and ``STATUS.init_done`` read 0
-       until the initialisation has ended. ``CONTROL`` and ``ECC_INJECT`` keep
-       their values, and an armed injection stays armed and is made after the
-       initialisation.
+       until the initialisation has ended. ``STATUS.init_done`` reads 1 from
+       the 258th ``clk`` edge after the first edge that samples ``rst_n``
+       high. ``CONTROL`` and ``ECC_INJECT`` keep their values, and an armed
+       injection stays armed and is made after the initialisation.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
      - Every AXI ready and valid output falls at the first ``axi_clk`` edge
@@ -893,7 +899,9 @@ clocks must run while either reset is low.
        and may or may not have taken effect. ``CONTROL`` and ``ECC_INJECT``
        return to 0.
      - Core traffic, the counters and ``ECC_ERROR`` go on. An injection armed
-       at that moment may or may not be made.
+       at that moment may or may not be made, and then only on a range or
+       open connection of ``conn`` transferred before the first edge that
+       samples ``axi_rst_n`` low.
    * - both
      - both minimums
      - as each alone

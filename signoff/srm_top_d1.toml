@@ -94,7 +94,7 @@ reason = "every register is a 32-bit word at a word-aligned byte address, so the
 what = "unread_input"
 names = ["s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]",
   "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
-reason = "no writable register has a bit above 20 (CONTROL holds bit 0, ECC_INJECT bits 20 to 0), so byte lane 3 is never written"
+reason = "no writable register has a bit above 20 (CONTROL holds bits 1 and 0, ECC_INJECT bits 20 to 0), so byte lane 3 is never written"
 
 # POWER
 # The bump array: one bump every 40 um along every other M9 strap of each rail, rows 50 um apart. Each bump's
