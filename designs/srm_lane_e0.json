@@ -14,6 +14,7 @@
     "build/e0/src/rtl/srm_lane_measure.sv",
     "build/e0/src/rtl/srm_lane_merge.sv",
     "build/e0/src/rtl/srm_lane_update.sv",
+    "build/e0/src/rtl/srm_lane_write_queue.sv",
     "build/e0/src/rtl/srm_lane.sv"
   ],
   "inc": [],

@@ -43,6 +43,7 @@
       "build/e0/src/rtl/srm_lane_measure.sv",
       "build/e0/src/rtl/srm_lane_merge.sv",
       "build/e0/src/rtl/srm_lane_update.sv",
+      "build/e0/src/rtl/srm_lane_write_queue.sv",
       "build/e0/src/rtl/srm_lane.sv",
       "build/e0/src/rtl/srm_top_arbiter.sv",
       "build/e0/src/rtl/srm_top_axi_slave.sv",
