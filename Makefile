@@ -38,6 +38,8 @@ $(addprefix %-,srm_top):
 	@$(RUN_LEVEL) LEVEL=srm_top $*
 $(addprefix %-,srm_top_t0):
 	@$(RUN_LEVEL) LEVEL=srm_top_t0 $*
+$(addprefix %-,srm_lane_e0):
+	@$(RUN_LEVEL) LEVEL=srm_lane_e0 $*
 
 # ---------------------------------------------------------------------------------------------------------
 # LAYOUT FLOW
@@ -91,9 +93,10 @@ endif
 	@echo "$(LEVEL): $$(tr '\n' ' ' < $(REPORTS_DIR)/synth_cells.txt)"
 
 # Placement stages
+FLOORPLAN_TCL ?= $(SCRIPTS_DIR)/floorplan.tcl
 floorplan: synth
-	@$(STAGE) 1_floorplan layout $(SCRIPTS_DIR)/floorplan.tcl $(RESULTS_DIR)/1_floorplan.odb \
-	  $(SYNTH_NETLIST) flow/$(LEVEL).mk $(MACRO_PLACEMENT_TCL) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+	@$(STAGE) 1_floorplan layout $(FLOORPLAN_TCL) $(RESULTS_DIR)/1_floorplan.odb \
+	  $(SYNTH_NETLIST) flow/$(LEVEL).mk $(MACRO_PLACEMENT_TCL) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) $(FLOORPLAN_DEF)
 pdn: floorplan
 	@CHECKPOINT_IN=$(RESULTS_DIR)/1_floorplan.odb \
 	  $(STAGE) 2_pdn layout $(SCRIPTS_DIR)/pdn.tcl $(RESULTS_DIR)/2_pdn.odb $(RESULTS_DIR)/1_floorplan.odb $(PDN_TCL)
@@ -951,7 +954,7 @@ check: check_function check_function_d0 check_function_d1 check_function_e0
 	@$(RUN_LEVEL) LEVEL=srm_lane -o global_place equivalence
 	@$(MAKE) --no-print-directory xcheck
 	@$(MAKE) --no-print-directory check_early check_early_e0
-	@$(MAKE) --no-print-directory test_check_floorplan test_equivalence test_xcheck test_patch_netlist
+	@$(MAKE) --no-print-directory test_check_floorplan test_equivalence test_xcheck test_patch_netlist write_queue_depth
 
 .PHONY: clean
 clean:

@@ -92,7 +92,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "eco/e0.mk",
+    "config": "flow/srm_lane_e0.mk",
     "sdc": [
       "constraints/srm_lane.func.sdc"
     ]

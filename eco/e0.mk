@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------------------------------------
 # E0 STEPPING
-# Every SRAM clock gated by its chip enable, by ECO on the routed D0 partitions at D1's clocks. The tops are
-# D1's and T0's layouts as released, signed off again with the E0 partitions. The RTL copy, build/e0/src, is
-# D1's with the wrapper patch of eco/e0.
+# Every SRAM clock gated by its chip enable, and the lane's write queue, at D1's clocks. Translation is an ECO
+# on its routed D0 layout; the lane is laid out again by the flow (flow/srm_lane_e0.mk) inside D0's lane
+# abstract. The tops are D1's and T0's layouts as released, signed off again with the E0 partitions. The RTL
+# copy, build/e0/src, is D1's with the patches of eco/e0.
 # ---------------------------------------------------------------------------------------------------------
 
 .PHONY: e0_sources
@@ -62,6 +63,11 @@ e0_paths:
 # ---------------------------------------------------------------------------------------------------------
 
 .PHONY: e0_gates e0_route e0_fill e0_final e0_gds
+
+# Final database of each level's E0 layout, without its extension
+E0_FINAL_srm_lane := build/srm_lane_e0/12_final
+E0_FINAL_srm_xlate := build/srm_xlate_e0/4_final
+E0_FINAL = $(E0_FINAL_$(LEVEL))
 
 E0_START = $(CURDIR)/build/$(LEVEL)_d0/4_final
 E0_START_RUN = $(CURDIR)/build/signoff/$(LEVEL)_d0
@@ -200,8 +206,12 @@ e0_wiring:
 
 E0_SIGNOFF_CORES ?= $(SIGNOFF_PARTITION_CORES)
 e0_signoff: e0_sources
+ifeq ($(LEVEL),srm_lane)
+	@$(RUN_LEVEL) LEVEL=srm_lane_e0 final
+else
 	@$(MAKE) --no-print-directory e0_gds $(E0_LAYOUT)
 	@$(MAKE) --no-print-directory e0_synth
+endif
 	@mkdir -p build/signoff
 	@signoff run signoff/$(LEVEL)_e0.toml -j $(E0_SIGNOFF_CORES) --out build/signoff/$(LEVEL)_e0 $(SIGNOFF_FLAGS) \
 	  > build/signoff/$(LEVEL)_e0.log 2>&1 || { grep -A3 "^FAIL\|^ERROR" build/signoff/$(LEVEL)_e0.log; tail -n 1 build/signoff/$(LEVEL)_e0.log; exit 1; }
@@ -209,16 +219,16 @@ e0_signoff: e0_sources
 
 # As D0's, from the parasitics of the level's E0 sign-off run, which must have judged the E0 DEF as it is now
 e0_views:
-	@judged=$$(jq -r '.inputs["$(patsubst $(CURDIR)/%,%,$(E0_DIR))/4_final.def"] // empty' $(E0_SIGNOFF_RUN)/report.json 2>/dev/null || true); \
-	  if [ -z "$$judged" ] || [ "$$judged" != "$$(sha256sum < $(E0_DIR)/4_final.def | cut -d' ' -f1)" ]; then \
-	    echo "the sign-off run in $(E0_SIGNOFF_RUN) did not judge $(E0_DIR)/4_final.def as it is now" >&2; exit 1; fi
+	@judged=$$(jq -r '.inputs["$(E0_FINAL).def"] // empty' $(E0_SIGNOFF_RUN)/report.json 2>/dev/null || true); \
+	  if [ -z "$$judged" ] || [ "$$judged" != "$$(sha256sum < $(E0_FINAL).def | cut -d' ' -f1)" ]; then \
+	    echo "the sign-off run in $(E0_SIGNOFF_RUN) did not judge $(E0_FINAL).def as it is now" >&2; exit 1; fi
 	@for corner in $(VIEW_CORNERS); do \
 	  case $$corner in SS) libs='$(SLOW_LIB_FILES)';; TT) libs='$(TYPICAL_LIB_FILES)';; FF) libs='$(FAST_LIB_FILES)';; esac; \
 	  parasitics=$(E0_SIGNOFF_RUN)/parasitics/$$corner.spef; \
 	  test -s $$parasitics || { echo "no sign-off parasitics $$parasitics" >&2; exit 1; }; \
-	  $(E0_ENV) CHECKPOINT_IN=$(E0_DIR)/4_final.odb VIEW_CORNER=$$corner LIB_FILES="$$libs" VIEW_PARASITICS=$$parasitics \
+	  $(E0_ENV) CHECKPOINT_IN=$(CURDIR)/$(E0_FINAL).odb VIEW_CORNER=$$corner LIB_FILES="$$libs" VIEW_PARASITICS=$$parasitics \
 	    ADDITIONAL_LIBS= $(STAGE) views_$$corner layout $(CURDIR)/eco/views.tcl $(E0_DIR)/views/$(LEVEL)_$$corner.lib \
-	    $(E0_DIR)/4_final.odb $$parasitics; \
+	    $(CURDIR)/$(E0_FINAL).odb $$parasitics; \
 	  grep -h "^Views" $(E0_DIR)/logs/views_$$corner.log; \
 	  test -s $(E0_DIR)/views/$(LEVEL)_$$corner.latency; \
 	done
@@ -226,13 +236,19 @@ e0_views:
 # The path tables of D0 and E0, each on its layout and the parasitics of its sign-off run
 e0_timing:
 	@$(MAKE) --no-print-directory e0_paths E0_PATH_STAGE=d0
-	@$(MAKE) --no-print-directory e0_paths E0_PATH_STAGE=e0 E0_PATH_DB=$(E0_DIR)/4_final.odb E0_PATH_RUN=$(E0_SIGNOFF_RUN)
+	@$(MAKE) --no-print-directory e0_paths E0_PATH_STAGE=e0 E0_PATH_DB=$(CURDIR)/$(E0_FINAL).odb E0_PATH_RUN=$(E0_SIGNOFF_RUN)
 
-# Only a passing sign-off gives views. SIGNOFF_FLAGS (such as --record) goes to the run.
+# Only a passing sign-off gives views. SIGNOFF_FLAGS (such as --record) goes to the run. The lane, a new
+# layout, takes the floorplan check of its placement instead of the changes against D0.
 e0_partition:
 	@case $(LEVEL) in srm_lane|srm_xlate) ;; *) echo "e0_partition is for srm_lane and srm_xlate" >&2; exit 1;; esac
+ifeq ($(LEVEL),srm_lane)
+	@$(MAKE) --no-print-directory e0_signoff
+	@$(RUN_LEVEL) LEVEL=srm_lane_e0 check_floorplan
+else
 	@$(MAKE) --no-print-directory e0_instance_diff e0_wiring
 	@$(MAKE) --no-print-directory e0_signoff
+endif
 	@$(MAKE) --no-print-directory e0_views e0_timing
 
 # ---------------------------------------------------------------------------------------------------------
@@ -246,7 +262,7 @@ e0_partition:
 
 E0_PARTITIONS := srm_xlate srm_lane
 E0_PARTITION_LEFS = $(foreach level,$(E0_PARTITIONS),$(CURDIR)/build/$(level)_e0/views/$(level).lef)
-E0_PARTITION_GDS = $(foreach level,$(E0_PARTITIONS),$(CURDIR)/build/$(level)_e0/4_final.gds)
+E0_PARTITION_GDS = $(foreach level,$(E0_PARTITIONS),$(CURDIR)/$(E0_FINAL_$(level)).gds)
 E0_TOP_DEF_srm_top_e0 := build/srm_top_d1/4_final.def
 E0_TOP_DEF_srm_top_t0_e0 := build/srm_top_t0/12_final.def
 E0_TOP_GDS_srm_top_e0 := build/srm_top_e0/4_final.gds
@@ -307,7 +323,7 @@ e0_t0: e0_power_table
 .PHONY: own_clock_slew
 
 SLEW_LIMIT_PS ?= 60
-SLEW_DB ?= $(E0_DIR)/4_final.odb
+SLEW_DB ?= $(CURDIR)/$(E0_FINAL).odb
 SLEW_RUN ?= $(E0_SIGNOFF_RUN)
 SLEW_DIR ?= $(OWN_DIR)/clock_slew/$(LEVEL)
 SLEW_CORNERS ?= SS TT FF
@@ -336,7 +352,7 @@ own_clock_slew:
 E0_PICTURE_AREA ?= 14 158 46 172
 e0_pictures:
 	@mkdir -p $(E0_DIR)/pictures
-	@PICTURE_DEF=$(E0_DIR)/4_final.def PICTURE_FILE=$(E0_DIR)/pictures/e0_lane.png \
+	@PICTURE_DEF=$(CURDIR)/$(E0_FINAL).def PICTURE_FILE=$(E0_DIR)/pictures/e0_lane.png \
 	  PICTURE_ZOOM=$(E0_DIR)/pictures/e0_lane_gates.png PICTURE_AREA="$(E0_PICTURE_AREA)" \
 	  $(PICTURE_GUI) $(CURDIR)/eco/e0_picture.tcl > $(E0_DIR)/logs/e0_picture.log 2>&1 \
 	  || { tail -5 $(E0_DIR)/logs/e0_picture.log; exit 1; }
@@ -357,8 +373,9 @@ check_function_e0: e0_sources
 	signoff run signoff/srm_xlate_e0.toml --only design -j $(SIGNOFF_CORES) --out build/signoff/ci_design_srm_xlate_e0
 
 check_early_e0: e0_sources
-	@for level in srm_lane srm_xlate; do \
-	  { $(RUN_LEVEL) LEVEL=$$level -o e0_sources e0_synth && signoff run signoff/$${level}_e0.toml --early build/$${level}_e0/synth.v \
+	@for step in srm_lane:srm_lane_e0:synth srm_xlate:srm_xlate:e0_synth; do \
+	  IFS=: read level flow_level target <<< "$$step"; \
+	  { $(RUN_LEVEL) LEVEL=$$flow_level -o e0_sources $$target && signoff run signoff/$${level}_e0.toml --early build/$${level}_e0/synth.v \
 	    -j 4 --out build/signoff/ci_early_$${level}_e0; } > build/signoff/ci_early_$${level}_e0.log 2>&1 & \
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
@@ -393,7 +410,7 @@ own_chip_e0:
 	  $(MAKE) --no-print-directory $$check -o own_levels OWN_PERIOD=$(D0_PERIOD) \
 	    OWN_RUNS="srm_top=$(E0_CHIP_RUN) $(E0_PARTITION_RUNS)" OWN_IR_MHZ=925 OWN_DIR=$(OWN_DIR)/e0_$(E0_CHIP) \
 	    OWN_EXPORT_DIR=$(OWN_EXPORT_DIR) || failed="$$failed $$check"; done; \
-	  scripts/slvt_share srm_lane build/srm_lane_e0/4_final.def srm_xlate build/srm_xlate_e0/4_final.def \
+	  scripts/slvt_share srm_lane $(E0_FINAL_srm_lane).def srm_xlate $(E0_FINAL_srm_xlate).def \
 	    srm_top $(E0_CHIP_TOP).def || failed="$$failed own_slvt"; \
 	  $(MAKE) --no-print-directory own_scan_shift_e0 || failed="$$failed own_scan_shift_e0"; \
 	  $(RUN_LEVEL) LEVEL=srm_top own_clock_slew SLEW_DB=$(CURDIR)/$(E0_CHIP_TOP).odb SLEW_RUN=$(CURDIR)/$(E0_CHIP_RUN) \
@@ -403,7 +420,7 @@ own_chip_e0:
 
 own_scan_shift_e0:
 	@mkdir -p $(OWN_DIR)/e0_$(E0_CHIP)/scan_shift
-	@for database in srm_top:$(E0_CHIP_TOP) srm_xlate:build/srm_xlate_e0/4_final srm_lane:build/srm_lane_e0/4_final; do \
+	@for database in srm_top:$(E0_CHIP_TOP) srm_xlate:$(E0_FINAL_srm_xlate) srm_lane:$(E0_FINAL_srm_lane); do \
 	  level=$${database%%:*}; base=$${database#*:}; \
 	  CHECKPOINT_IN=$(CURDIR)/$$base.odb NETLIST_OUT=$(OWN_DIR)/e0_$(E0_CHIP)/scan_shift/$$level.v \
 	    $(PNR) scripts/write_netlist.tcl > $(OWN_DIR)/e0_$(E0_CHIP)/scan_shift/$$level.log 2>&1 \
@@ -417,16 +434,23 @@ xcheck_e0: e0_sources
 # The clock-wiring comparison must stop when one allowed net is left out and when a new clock net is not
 # expected
 test_e0_checks:
-	@mkdir -p $(CURDIR)/build/srm_lane_e0/tests
-	@allowed=$$(sed 1d build/srm_lane_e0/reports/e0_clock_allowed.txt | sed 's/^/--allow /'); \
-	  left_out=$$(head -1 build/srm_lane_e0/reports/e0_clock_allowed.txt); \
-	  $(call own_expect_failure,scripts/clock_wiring build/srm_lane_d0/4_final.def build/srm_lane_e0/4_final.def $$allowed \
-	    $$(sed 's/^/--new /' build/srm_lane_e0/reports/e0_clock_new.txt),build/srm_lane_e0/tests/left_out.log,clock_wiring,\
+	@mkdir -p $(CURDIR)/build/srm_xlate_e0/tests
+	@allowed=$$(sed 1d build/srm_xlate_e0/reports/e0_clock_allowed.txt | sed 's/^/--allow /'); \
+	  left_out=$$(head -1 build/srm_xlate_e0/reports/e0_clock_allowed.txt); \
+	  $(call own_expect_failure,scripts/clock_wiring build/srm_xlate_d0/4_final.def build/srm_xlate_e0/4_final.def $$allowed \
+	    $$(sed 's/^/--new /' build/srm_xlate_e0/reports/e0_clock_new.txt),build/srm_xlate_e0/tests/left_out.log,clock_wiring,\
 	    clock.net.$$left_out:)
-	@$(call own_expect_failure,scripts/clock_wiring build/srm_lane_d0/4_final.def build/srm_lane_e0/4_final.def \
-	  $$(sed 's/^/--allow /' build/srm_lane_e0/reports/e0_clock_allowed.txt) \
-	  $$(sed 1d build/srm_lane_e0/reports/e0_clock_new.txt | sed 's/^/--new /'),build/srm_lane_e0/tests/unexpected.log,\
+	@$(call own_expect_failure,scripts/clock_wiring build/srm_xlate_d0/4_final.def build/srm_xlate_e0/4_final.def \
+	  $$(sed 's/^/--allow /' build/srm_xlate_e0/reports/e0_clock_allowed.txt) \
+	  $$(sed 1d build/srm_xlate_e0/reports/e0_clock_new.txt | sed 's/^/--new /'),build/srm_xlate_e0/tests/unexpected.log,\
 	  clock_wiring,new.clock.net.*not.expected)
+
+# The lane's write queue holds every order of ranges that alternate between its banks; one entry must not
+.PHONY: write_queue_depth
+write_queue_depth:
+	@mkdir -p $(OWN_DIR)
+	@scripts/write_queue_depth --entries 2
+	@$(call own_expect_failure,scripts/write_queue_depth --entries 1,$(OWN_DIR)/write_queue.log,write_queue_depth,write.queue)
 
 # The clock-slew check must stop on the lane's SRAM pins at a 40 ps limit
 test_clock_slew:
@@ -436,14 +460,16 @@ test_clock_slew:
 own_checks_e0:
 	@failed=""; \
 	  for chip in d1 t0; do $(MAKE) --no-print-directory own_chip_e0 E0_CHIP=$$chip || failed="$$failed own_chip_e0/$$chip"; done; \
+	  $(RUN_LEVEL) LEVEL=srm_lane_e0 -o detail_place check_floorplan || failed="$$failed check_floorplan/srm_lane_e0"; \
+	  $(RUN_LEVEL) LEVEL=srm_xlate -o e0_final e0_instance_diff e0_wiring $(E0_LAYOUT) || failed="$$failed e0_changes/srm_xlate"; \
 	  for level in srm_lane srm_xlate; do \
-	    $(RUN_LEVEL) LEVEL=$$level -o e0_final e0_instance_diff e0_wiring $(E0_LAYOUT) || failed="$$failed e0_changes/$$level"; \
 	    $(RUN_LEVEL) LEVEL=$$level own_clock_slew || failed="$$failed own_clock_slew/$$level"; done; \
 	  $(MAKE) --no-print-directory xcheck_e0 || failed="$$failed xcheck_e0"; \
 	  $(MAKE) --no-print-directory own_sram_pulse || failed="$$failed own_sram_pulse"; \
 	  $(MAKE) --no-print-directory test_e0_pulse || failed="$$failed test_e0_pulse"; \
 	  $(MAKE) --no-print-directory test_e0_checks || failed="$$failed test_e0_checks"; \
 	  $(MAKE) --no-print-directory test_clock_slew || failed="$$failed test_clock_slew"; \
+	  $(MAKE) --no-print-directory write_queue_depth || failed="$$failed write_queue_depth"; \
 	  $(MAKE) --no-print-directory own_released_defs || failed="$$failed own_released_defs"; \
 	  if [ -n "$$failed" ]; then echo "E0 own checks failed:$$failed" >&2; exit 1; fi
 
@@ -457,7 +483,7 @@ own_checks_e0:
 .PHONY: handoff_e0 handoff_e0_level e0_top_views handoff_e0_top
 
 handoff_e0_level: e0_views
-	@$(call handoff_copy,$(HANDOFF_DIR)/e0/$(LEVEL),$(E0_DIR)/4_final,$(E0_DIR)/views,$(E0_SIGNOFF_RUN)/parasitics/SS.spef,\
+	@$(call handoff_copy,$(HANDOFF_DIR)/e0/$(LEVEL),$(CURDIR)/$(E0_FINAL),$(E0_DIR)/views,$(E0_SIGNOFF_RUN)/parasitics/SS.spef,\
 	  CLOCK_PERIOD=$(D0_PERIOD))
 	@for corner in SS TT FF; do cp $(E0_SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF_DIR)/e0/$(LEVEL)/$(LEVEL)_$$corner.spef; done
 

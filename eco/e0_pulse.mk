@@ -12,7 +12,7 @@ SRAM_PULSE_DIR = $(OWN_DIR)/sram_pulse
 SRAM_PULSE_LEVELS := srm_lane srm_xlate
 
 # A level's netlist is written from SRAM_PULSE_DB_LEVEL unless SRAM_PULSE_NETLIST_LEVEL names one
-SRAM_PULSE_DB_srm_lane ?= $(CURDIR)/build/srm_lane_e0/4_final.odb
+SRAM_PULSE_DB_srm_lane ?= $(CURDIR)/build/srm_lane_e0/12_final.odb
 SRAM_PULSE_DB_srm_xlate ?= $(CURDIR)/build/srm_xlate_e0/4_final.odb
 SRAM_PULSE_NETLIST_srm_lane ?=
 SRAM_PULSE_NETLIST_srm_xlate ?=

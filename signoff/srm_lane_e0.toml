@@ -6,11 +6,11 @@ period = "1081.1"
 # The layout judged; a trial names its own folder with -D
 e0_dir = "build/srm_lane_e0"
 
-# The synthesis of the E0 RTL, with the wrappers' clock gates, which the ECO's netlist is proved against
+# The synthesis of the E0 RTL, with the wrappers' clock gates and the write queue, which the flow lays out
 [files]
 synth = "build/srm_lane_e0/synth.v"
-def = "$e0_dir/4_final.def"
-gds = "$e0_dir/4_final.gds"
+def = "$e0_dir/12_final.def"
+gds = "$e0_dir/12_final.gds"
 
 # D1 CLOCK, WHICH E0 KEEPS
 [[timing.clock]]
@@ -19,16 +19,12 @@ modes = ["func"]
 period_ns = 1.0811                   # 925 MHz
 uncertainty_ns = [0.008, 0.0366]     # as A0: hold 8 ps, setup 3% of the A0 period
 
-# FROZEN D0 LAYOUT
-# E0 adds one clock gate a macro in sites that fillers held, and routes only the nets that the gates changed.
-# Each SRAM's clock then comes through its gate, which the logic item names by the SRAM.
-# The gates change the clock tree, so clock_tree is not kept: the clock-wiring comparison against D0 stands in,
-# and allows exactly each gate's input net, the macro's old clock net and the gated net.
+# D0'S LANE ABSTRACT
+# E0's lane is laid out again from the E0 RTL, since the write queue adds registers. The tops are not laid out
+# again, so the lane keeps D0's die, pins and pin order, which the floorplan copies from D0's layout.
 [frozen]
 start = "build/srm_lane_d0/4_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
-except = ["g_bank*.u_sram.u_macro"]
-reason = "E0 is an ECO on the routed D0 layout that adds one integrated clock gate a macro (u_gate.u_icg, after the wrapper), enabled by the macro's chip enable, to stop the SRAM's clock in idle cycles; so each SRAM listed here is clocked through its gate, and no start cell moves"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # MODES
 [[mode]]
