@@ -24,7 +24,8 @@ ring slots of the block's path from eight segment macros at once, compares
 them with the block and builds one or two ranges with 24-bit CSNs. The top's
 crossbar steers each range by ``conn[1:0]`` to a lane. The lane reads the
 connection's line from one of its two banks, corrects it, merges the range
-and writes the line back a fixed number of cycles later. Each range gives one
+and writes the line back, through a write queue while the bank is being read.
+Each range gives one
 update, which waits in the lane's update queue in the top until the round
 robin arbiter moves it to the output stage at the east edge.
 
@@ -139,9 +140,8 @@ Lane pipeline
 
 Each lane owns two banks of 256 lines, 512 connections. A bank line is 256
 bits in two 256x128 macros. The lane issues at most one range a cycle, in
-order. Every issued range, open connection included, holds its bank's write
-slot 4 cycles after issue, even when a poisoned line is not written, so
-issue never depends on a merge result.
+order, and every issued range, open connection included, writes its line
+once, unless the line is poisoned.
 
 .. list-table::
    :header-rows: 1
@@ -153,11 +153,12 @@ issue never depends on a merge result.
      - input register at the lane's pin, then an input FIFO of 8 entries,
        bypassed when empty
    * - I
-     - issue of the FIFO head to bank ``conn[2]`` when that bank has no write
-       in this cycle, or without a read when the range has the same connection
-       as the range issued in the previous cycle
+     - issue of the FIFO head with a read of bank ``conn[2]``, or without a
+       read when the range has the same connection as the range issued in the
+       previous cycle
    * - R
-     - SRAM read data, captured at the end of the cycle
+     - SRAM read data, or the line's word from the write queue, captured at
+       the end of the cycle
    * - D
      - SEC-DED decode and correction, forward select, registered
    * - M
@@ -166,12 +167,24 @@ issue never depends on a merge result.
        an injected error
    * - W
      - offset coding, SEC-DED encode and inversion of the injected bits, bank
-       write, update register at the lane's output pin
+       write or write-queue entry, update register at the lane's output pin
 
-A read may be issued in any cycle that no write holds, so one range occupies
-a bank for two cycles and ranges to the other bank fill the gaps. An open
-connection issues under the same rule, ignores its read data and builds the
-fresh line in M. A range right behind it gets that line through the loop,
+A read takes its bank's port ahead of any write. W writes its line straight
+to the bank when the bank is not being read and holds nothing queued.
+Otherwise the line enters the write queue, two entries shared by both banks,
+and each bank writes its queued lines in order in cycles without a read. Both
+banks can write in the same cycle. A read waits only while both entries and
+W's write are for its bank. A range to a bank thus takes one read and one
+write of it. When a lane's ranges alternate between its two banks, singly or
+in runs to one connection, the queue never needs more than its two entries
+(an exhaustive search of the issue orders), so the lane issues every cycle.
+Ranges that stay on one bank across connections run at one every two cycles.
+The lanes of A0 to T0 have no write queue. There W writes exactly four cycles
+after issue, and a read waits for a cycle in which its bank has no write,
+which holds ranges that alternate between the banks to 0.80 a cycle.
+
+An open connection issues under the same rule as a range, ignores its read
+data and builds the fresh line in M. A range right behind it gets that line through the loop,
 with the poison cleared. Ranges that arrive before the lane's ``init_done``
 wait in the input FIFO. ``init_done`` rises 257 edges after the lane's
 registered reset is released, one edge after the last line has been
@@ -184,7 +197,7 @@ The merge stage feeding its own input is the one single-cycle loop. It works
 on the decoded line, and offset coding and encoding are done in W, outside the
 loop. Every other forwarding source is selected in D, one cycle ahead of its
 use. D takes the youngest older line of the same connection from the W stage,
-then the lane's write buffer, then the SRAM data. Matches compare
+then the lane's write buffer, then the word captured in R. Matches compare
 ``conn[10:2]``, the bank and line. The loop is taken only when the range in
 M in the previous cycle had the same connection, and such a range never
 reads, even when its bank is free.
@@ -200,16 +213,18 @@ reads, even when its bank is free.
    * - 2 cycles
      - W-stage line
    * - 3 cycles
-     - write buffer, since the read came before the older range's write
-   * - 4 cycles
-     - not possible, because the older range's write holds the bank
-   * - 5 cycles or more
-     - SRAM data
+     - write buffer, since the read came before the older range's W stage
+   * - 4 cycles or more
+     - the write queue's word when the line is queued at the read, else SRAM
+       data
 
-The write buffer holds the last line that the lane wrote and forwards it only
-in the cycle after that write, the one cycle in which a read can miss it.
-Held longer, D would prefer it to SRAM data of the same version and would hide
-an uncorrectable codeword stored by that write.
+The write buffer holds the line of the last W stage and forwards it only in
+the next cycle, the one cycle in which a read can miss that line while it is
+neither queued nor written. A read that finds its line in the write queue
+takes the newest queued word of it, which holds any injected error as the
+bank would. Held longer, the write buffer would be preferred to a captured
+word of the same version and would hide an uncorrectable codeword stored by
+that write.
 
 ECC and poisoning
 -----------------
