@@ -303,7 +303,7 @@ Make targets
 E0 gates
 --------
 
-E0 (``eco/e0.mk``) adds one integrated clock gate in front of each SRAM of the routed D0 partitions, enabled by
+E0 (``eco/e0.mk``) adds one integrated clock gate in front of each SRAM of the routed D0 translation, enabled by
 the SRAM's chip enable and with ``scan_en`` as its test enable (Derwent-SRM plan, E0 outline). The stage
 ``1_gates`` (``eco/e0_gates.tcl``) finds the SRAMs, their clock leaves, chip-enable nets and the nearest net of
 the scan enable's tree by query, places each gate in a run of fillers near its macro whose pin and cut layers
@@ -312,3 +312,9 @@ are free and whose lowest routing layer has no wire over it, and names it after 
 then follows D0's spares: every wire held, only the changed nets routed, their wiring spliced in. The E0 build
 fails unless the only changed clock nets are each gate's input net and its SRAM's old clock net, and the only
 new ones the gated nets.
+
+E0's lane takes a write queue, which adds registers, so it is laid out again by the flow
+(``flow/srm_lane_e0.mk``) and not gated by ECO. The lane's gate-ECO settings (``E0_GATE_BUFFER_TAPS_srm_lane``,
+``E0_HOLD_PADS_srm_lane``, ``E0_TRIAL_MACRO_srm_lane``) stay in ``eco/e0.mk`` and run as ``make
+e0_partition-srm_lane`` at commit a92078c (release 1.5), whose lane has no write queue. The build and CI no
+longer run them.
