@@ -106,7 +106,7 @@ reason = "no writable register has a bit above 20 (CONTROL holds bits 1 and 0, E
 [power]
 # The partitions' power from their own E0 sign-off runs on the workload at TT, since a run of the top otherwise
 # counts only what their Liberty views state. e0_top stops unless these equal the runs' power_mw.
-macro_mw.srm_lane = 16.21
+macro_mw.srm_lane = 16.32
 macro_mw.srm_xlate = 36.65
 sources.VDD = [
   ["M9", 9.28, 17.0], ["M9", 9.28, 21.0], ["M9", 9.28, 25.0], ["M9", 9.28, 29.0], ["M9", 9.28, 33.0],
