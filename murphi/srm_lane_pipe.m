@@ -1,4 +1,4 @@
--- Lane bank pipeline of the SACK range merger, cycle by cycle, at two banks of two lines.
+-- Lane bank pipeline of the SACK range merger from stepping E0 on, cycle by cycle, at two banks of two lines.
 
 -- A line's data is abstracted to the number of merges a copy of it misses
 -- (its lag), so a merge is correct when its input has lag 0. Any write may
@@ -10,9 +10,10 @@
 
 const
   LINES: 2;                   -- lines per bank
-  FIFO_DEPTH: 4;
-  IN_FLIGHT: 5;
-  STALE: 2;                   -- lag of a copy that misses this many merges or more
+  FIFO_DEPTH: 3;
+  IN_FLIGHT: 4;
+  QUEUE: 2;                   -- write queue entries, shared by both banks
+  STALE: 3;                   -- lag of a copy that misses this many merges or more
   WBUF_ONE_CYCLE: true;       -- write buffer forwards only in the cycle after its write
 
 type
@@ -22,6 +23,7 @@ type
   lag_t: 0..STALE;
   rank_t: 0..IN_FLIGHT - 1;
   count_t: 0..16;
+  slot_t: 0..QUEUE;           -- QUEUE for none
 
   op_t: record
     valid: boolean;
@@ -45,6 +47,15 @@ type
     lag: lag_t;
   end;
 
+  -- a queued write holds the stored word, so bad is an uncorrectable codeword
+  entry_t: record
+    valid: boolean;
+    bank: bank_t;
+    line: line_t;
+    lag: lag_t;
+    bad: boolean;
+  end;
+
 var
   -- INPUT
   l0: op_t;
@@ -64,6 +75,7 @@ var
   -- BANKS
   sram: array [bank_t] of array [line_t] of copy_t;
   wbuf: array [bank_t] of wbuf_t;
+  queue: array [0..QUEUE - 1] of entry_t;   -- oldest first
 
   -- CHECKER
   poisoned: array [bank_t] of array [line_t] of boolean;
@@ -83,6 +95,89 @@ begin
   if m_op.valid then n := n + 1 end;
   if w_op.valid then n := n + 1 end;
   return n;
+end;
+
+function queued(b: bank_t): slot_t;
+var n: slot_t;
+begin
+  n := 0;
+  for i: 0..QUEUE - 1 do
+    if queue[i].valid & queue[i].bank = b then n := n + 1 end;
+  end;
+  return n;
+end;
+
+function oldest(b: bank_t): slot_t;
+var found: slot_t;
+begin
+  found := QUEUE;
+  for i: 0..QUEUE - 1 do
+    if found = QUEUE & queue[i].valid & queue[i].bank = b then found := i end;
+  end;
+  return found;
+end;
+
+function queued_line(i: slot_t; op: op_t): boolean;
+begin
+  return queue[i].valid & op.valid & queue[i].bank = op.bank & queue[i].line = op.line;
+end;
+
+function writes(): boolean;
+begin
+  return w_op.valid & !w_data.bad;
+end;
+
+function fifo_head(): op_t;
+begin
+  if fifo_count > 0 then return fifo[0] else return l0 end;
+end;
+
+-- a range for the connection issued in the previous cycle takes the loop
+function follows(op: op_t): boolean;
+begin
+  return same_line(r_op, op);
+end;
+
+-- both entries and W's write would be of the read's bank
+function stalled(op: op_t): boolean;
+begin
+  return queued(op.bank) = QUEUE & writes() & w_op.bank = op.bank;
+end;
+
+function reads(): boolean;
+var head: op_t;
+begin
+  head := fifo_head();
+  return head.valid & !follows(head) & !stalled(head);
+end;
+
+function read_bank(b: bank_t): boolean;
+var head: op_t;
+begin
+  head := fifo_head();
+  return reads() & head.bank = b;
+end;
+
+function head_held(): boolean;
+var head: op_t;
+begin
+  head := fifo_head();
+  return head.valid & !follows(head) & stalled(head);
+end;
+
+function read_hits_w(): boolean;
+var head: op_t;
+begin
+  head := fifo_head();
+  return reads() & writes() & same_line(w_op, head);
+end;
+
+function read_hits_queue(): boolean;
+var head: op_t;
+begin
+  head := fifo_head();
+  return reads() & !(writes() & same_line(w_op, head))
+         & exists i: 0..QUEUE - 1 do queued_line(i, head) end;
 end;
 
 procedure move_up(var op: op_t);
@@ -110,6 +205,28 @@ begin
   data.valid := false;
 end;
 
+procedure clear_entry(var entry: entry_t);
+begin
+  undefine entry;
+  entry.valid := false;
+end;
+
+function stored(entry: entry_t): copy_t;
+var data: copy_t;
+begin
+  data.valid := true;
+  data.lag := entry.lag;
+  data.bad := entry.bad;
+  return data;
+end;
+
+procedure store(b: bank_t; l: line_t; lag: lag_t; bad: boolean);
+begin
+  if sram[b][l].lag = lag then error "line version written twice" end;
+  sram[b][l].lag := lag;
+  sram[b][l].bad := bad;
+end;
+
 -- one clock cycle of the lane
 procedure step(arrival: op_t; inject: boolean);
 var
@@ -117,8 +234,15 @@ var
   issue: boolean;
   read: boolean;
   writing: boolean;
+  straight: boolean;
+  enter: boolean;
   merged: boolean;
   rank: rank_t;
+  word: entry_t;
+  leave: array [bank_t] of slot_t;
+  written: array [bank_t] of boolean;
+  kept: array [0..QUEUE - 1] of entry_t;
+  count: slot_t;
   input: copy_t;
   next_r: op_t;
   next_r_data: copy_t;
@@ -126,7 +250,7 @@ var
   next_w_data: copy_t;
 begin
   -- UPDATE OUTPUT
-  writing := w_op.valid & !w_data.bad;
+  writing := writes();
   if w_op.valid then
     if w_op.rank != 0 then error "ranges left the lane out of order" end;
     move_up(l0);
@@ -137,29 +261,54 @@ begin
   end;
 
   -- ISSUE
-  if fifo_count > 0 then head := fifo[0] else head := l0 end;
+  head := fifo_head();
   issue := false;
   read := false;
   if head.valid then
-    if same_line(r_op, head) then
+    if follows(head) then
       issue := true;
-    elsif !(w_op.valid & w_op.bank = head.bank) then
+    elsif !stalled(head) then
       issue := true;
       read := true;
     end;
   end;
+
+  -- BANK PORTS
+  -- A read takes the port first, then the bank's oldest queued write, then W's write.
+  for b: bank_t do
+    leave[b] := QUEUE;
+    if !(read & head.bank = b) then leave[b] := oldest(b) end;
+    written[b] := leave[b] != QUEUE;
+  end;
+  straight := writing & oldest(w_op.bank) = QUEUE & !(read & head.bank = w_op.bank);
+  enter := writing & !straight;
+  if straight then written[w_op.bank] := true end;
+  clear_entry(word);
+  if writing then
+    word.valid := true;
+    word.bank := w_op.bank;
+    word.line := w_op.line;
+    word.lag := w_data.lag;
+    word.bad := inject;
+  end;
+
+  -- READ
+  -- A read in a cycle that writes its bank gets no data. A pending write of
+  -- the line replaces the SRAM data, and W's write is newer than any queued one.
   clear_op(next_r);
   clear_copy(next_r_data);
   if issue then
     next_r := head;
     next_r.read := read;
-    if read then
-      if writing & w_op.bank = head.bank then
-        clear_copy(next_r_data);
-      else
-        next_r_data := sram[head.bank][head.line];
-      end;
+  end;
+  if read then
+    if !written[head.bank] then
+      next_r_data := sram[head.bank][head.line];
     end;
+    for i: 0..QUEUE - 1 do
+      if queued_line(i, head) then next_r_data := stored(queue[i]) end;
+    end;
+    if enter & same_line(w_op, head) then next_r_data := stored(word) end;
   end;
 
   -- MERGE
@@ -213,13 +362,48 @@ begin
     end;
   end;
 
-  -- WRITE
-  if writing then
-    if sram[w_op.bank][w_op.line].lag = w_data.lag then
-      error "line version written twice";
+  -- WRITE QUEUE
+  for b: bank_t do
+    if leave[b] != QUEUE then
+      for i: 0..QUEUE - 1 do
+        if i < leave[b] & queue[i].valid & queue[i].bank = b then
+          error "writes of one bank left out of order";
+        end;
+      end;
+      store(b, queue[leave[b]].line, queue[leave[b]].lag, queue[leave[b]].bad);
     end;
-    sram[w_op.bank][w_op.line].lag := w_data.lag;
-    sram[w_op.bank][w_op.line].bad := inject;
+  end;
+  if straight then
+    if queued(w_op.bank) > 0 then error "writes of one bank left out of order" end;
+    store(w_op.bank, w_op.line, w_data.lag, inject);
+  end;
+  count := 0;
+  for i: 0..QUEUE - 1 do
+    clear_entry(kept[i]);
+  end;
+  for i: 0..QUEUE - 1 do
+    if queue[i].valid & leave[queue[i].bank] != i then
+      kept[count] := queue[i];
+      count := count + 1;
+    end;
+  end;
+  if enter then
+    if count = QUEUE then error "write queue overflow" end;
+    kept[count] := word;
+  end;
+  queue := kept;
+
+  -- The read must hold the newest version that is not yet in the SRAM.
+  if read & next_r_data.valid then
+    for i: 0..QUEUE - 1 do
+      if queued_line(i, head) & queue[i].lag < next_r_data.lag then
+        error "read missed a pending write of its line";
+      end;
+    end;
+  end;
+
+  -- WRITE BUFFER
+  if writing then
     wbuf[w_op.bank].valid := true;
     wbuf[w_op.bank].line := w_op.line;
     wbuf[w_op.bank].lag := w_data.lag;
@@ -276,6 +460,9 @@ begin
       if wbuf[b].valid & wbuf[b].line = l then
         wbuf[b].lag := older(wbuf[b].lag);
       end;
+      for i: 0..QUEUE - 1 do
+        if queued_line(i, w_op) then queue[i].lag := older(queue[i].lag) end;
+      end;
       if same_line(r_op, w_op) & r_data.valid then r_data.lag := older(r_data.lag) end;
       if same_line(d_op, w_op) & d_data.valid then d_data.lag := older(d_data.lag) end;
       if same_line(m_op, w_op) & m_data.valid then m_data.lag := older(m_data.lag) end;
@@ -283,14 +470,9 @@ begin
   end;
 end;
 
-function writes(): boolean;
-begin
-  return w_op.valid & !w_data.bad;
-end;
-
 function idle(): boolean;
 begin
-  return occupancy() = 0;
+  return occupancy() = 0 & forall i: 0..QUEUE - 1 do !queue[i].valid end;
 end;
 
 -- RULES
@@ -333,6 +515,7 @@ begin
   clear_copy(d_data);
   clear_copy(m_data);
   clear_copy(w_data);
+  for i: 0..QUEUE - 1 do clear_entry(queue[i]) end;
   for b: bank_t do
     for l: line_t do
       sram[b][l].valid := true;
@@ -352,14 +535,25 @@ invariant "an idle lane has written every merge"
   end end;
 
 -- COVERAGE
-cover "issue held by a write of its bank"
-  exists b: bank_t do
-    fifo_count > 0 & fifo[0].bank = b & w_op.valid & w_op.bank = b
-    & !same_line(r_op, fifo[0])
-  end;
+cover "issue held by a full write queue"
+  head_held();
 
 cover "range issued without a read"
   r_op.valid & !r_op.read & r_op.kind = RANGE;
+
+cover "read takes W's write"
+  read_hits_w();
+
+cover "read takes a queued write"
+  read_hits_queue();
+
+cover "W's write queued behind a write of its bank"
+  writes() & queued(w_op.bank) > 0 & !read_bank(w_op.bank);
+
+cover "both banks written in one cycle"
+  forall b: bank_t do
+    !read_bank(b) & (queued(b) > 0 | writes() & w_op.bank = b)
+  end;
 
 cover "D selects the W-stage line"
   d_op.valid & same_line(w_op, d_op) & !same_line(m_op, d_op);

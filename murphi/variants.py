@@ -18,6 +18,18 @@ NO_CREDIT_INVARIANTS = [
     ("    outstanding[l] = lane[l].count + updates[l].count", "    true"),
 ]
 
+# A range waits behind a held head only with 5 ranges in flight, which is
+# explored in time without open connections and injection.
+RANGES_ONLY = [
+    ("    occupancy() < IN_FLIGHT & (!inject | writes())",
+     "    occupancy() < IN_FLIGHT & !inject & kind = RANGE"),
+    ("    !inject | writes()\n", "    !inject\n"),
+]
+
+# With several threads the first error found depends on their timing, and
+# these two defects can raise another error first.
+SINGLE_THREAD = ["--threads", "1"]
+
 # name, model, replacements, extra rumur options, expected error
 VARIANTS = [
     ("no_write_buffer", LANE,
@@ -28,10 +40,39 @@ VARIANTS = [
      [("    if same_line(w_op, d_op) then\n      next_m_data := w_data;",
        "    if false then\n      next_m_data := w_data;")],
      [], "merge of a stale line"),
-    ("read_in_write_cycle", LANE,
-     [("    elsif !(w_op.valid & w_op.bank = head.bank) then",
-       "    elsif true then")],
+    ("queue_write_in_read_cycle", LANE,
+     [("    if !(read & head.bank = b) then leave[b] := oldest(b) end;",
+       "    leave[b] := oldest(b);")],
      [], "merge of undefined line data"),
+    ("w_write_in_read_cycle", LANE,
+     [("  straight := writing & oldest(w_op.bank) = QUEUE & !(read & head.bank = w_op.bank);",
+       "  straight := writing & oldest(w_op.bank) = QUEUE;")],
+     [], "merge of undefined line data"),
+    ("w_write_passes_queue", LANE,
+     [("  straight := writing & oldest(w_op.bank) = QUEUE & !(read & head.bank = w_op.bank);",
+       "  straight := writing & !(read & head.bank = w_op.bank);")],
+     [], "writes of one bank left out of order"),
+    ("queue_newest_first", LANE,
+     [("    if found = QUEUE & queue[i].valid & queue[i].bank = b then found := i end;",
+       "    if queue[i].valid & queue[i].bank = b then found := i end;")],
+     [], "writes of one bank left out of order"),
+    ("no_issue_stall", LANE,
+     [("  return queued(op.bank) = QUEUE & writes() & w_op.bank = op.bank;",
+       "  return false;")],
+     [], "write queue overflow"),
+    ("no_read_hit", LANE,
+     [("    for i: 0..QUEUE - 1 do\n"
+       "      if queued_line(i, head) then next_r_data := stored(queue[i]) end;\n"
+       "    end;\n"
+       "    if enter & same_line(w_op, head) then next_r_data := stored(word) end;\n", "")],
+     [], "read missed a pending write of its line"),
+    ("read_hit_oldest_entry", LANE,
+     [("    for i: 0..QUEUE - 1 do\n      if queued_line(i, head) then next_r_data",
+       "    for i := QUEUE - 1 to 0 by -1 do\n      if queued_line(i, head) then next_r_data")],
+     [], "read missed a pending write of its line"),
+    ("no_read_hit_on_w", LANE,
+     [("    if enter & same_line(w_op, head) then next_r_data := stored(word) end;\n", "")],
+     [], "read missed a pending write of its line"),
     ("write_buffer_held", LANE,
      [("  WBUF_ONE_CYCLE: true; ", "  WBUF_ONE_CYCLE: false;")],
      [], "stored uncorrectable error hidden by an equally old copy"),
@@ -39,29 +80,29 @@ VARIANTS = [
      [("      input := w_data;", "      input := w_data;\n      input.bad := false;")],
      [], "poisoned line merged as good"),
     ("poisoned_line_written", LANE,
-     [("  writing := w_op.valid & !w_data.bad;", "  writing := w_op.valid;")],
+     [("  return w_op.valid & !w_data.bad;", "  return w_op.valid;")],
      [], "line version written twice"),
     ("open_not_written", LANE,
-     [("  writing := w_op.valid & !w_data.bad;",
-       "  writing := w_op.valid & !w_data.bad & w_op.kind = RANGE;")],
+     [("  writing := writes();", "  writing := writes() & w_op.kind = RANGE;")],
      [], "an idle lane has written every merge"),
     ("issue_other_bank_first", LANE,
-     [("  if fifo_count > 0 then head := fifo[0] else head := l0 end;",
-       "  if fifo_count > 1 & w_op.valid & w_op.bank = fifo[0].bank"
+     [("  head := fifo_head();\n  issue := false;",
+       "  if fifo_count > 1 & !follows(fifo[0]) & stalled(fifo[0])"
        " & fifo[1].bank != fifo[0].bank then\n"
        "    head := fifo[1];\n"
        "    fifo[1] := fifo[0];\n"
        "    fifo[0] := head;\n"
-       "  elsif fifo_count > 0 then head := fifo[0] else head := l0 end;")],
+       "  end;\n"
+       "  head := fifo_head();\n  issue := false;"),
+      ("  FIFO_DEPTH: 3;", "  FIFO_DEPTH: 4;"),
+      ("  IN_FLIGHT: 4;", "  IN_FLIGHT: 5;")] + RANGES_ONLY,
      [], "ranges left the lane out of order"),
     ("issue_waits_for_buffer", LANE,
-     [("    elsif !(w_op.valid & w_op.bank = head.bank) then",
-       "    elsif !(w_op.valid & w_op.bank = head.bank) & wbuf[head.bank].valid then")],
+     [("    elsif !stalled(head) then", "    elsif !stalled(head) & wbuf[head.bank].valid then")],
      [], "input FIFO overflow"),
     ("issue_waits_for_buffer_deep_fifo", LANE,
-     [("    elsif !(w_op.valid & w_op.bank = head.bank) then",
-       "    elsif !(w_op.valid & w_op.bank = head.bank) & wbuf[head.bank].valid then"),
-      ("  FIFO_DEPTH: 4;", "  FIFO_DEPTH: 5;")],
+     [("    elsif !stalled(head) then", "    elsif !stalled(head) & wbuf[head.bank].valid then"),
+      ("  FIFO_DEPTH: 3;", "  FIFO_DEPTH: 4;")],
      [], "deadlock"),
 
     ("open_without_room", MESSAGES,
@@ -84,11 +125,11 @@ VARIANTS = [
        "  credit_pulses := credit_pulses + 1;\n"
        "  if credit_pulses < XBAR_CREDITS then credit_pulses := credit_pulses + 1 end;\nend;")]
      + NO_CREDIT_INVARIANTS,
-     [], "credit above its bound"),
+     SINGLE_THREAD, "credit above its bound"),
     ("lane_credit_off_by_one", MESSAGES,
      [("    lane_reg_full[l] & outstanding[l] < LANE_CREDITS",
        "    lane_reg_full[l] & outstanding[l] <= LANE_CREDITS")],
-     [], "lane FIFO overflow"),
+     SINGLE_THREAD, "lane FIFO overflow"),
     ("lane_credit_not_taken", MESSAGES,
      [("    outstanding[l] := outstanding[l] + 1;\n", "")] + NO_CREDIT_INVARIANTS,
      [], "without an outstanding range"),
