@@ -941,9 +941,12 @@ E0 outline
 ==========
 
 E0 has D1's function, clocks, registers and ``ID``, and D1's and T0's tops as
-released. Only the partitions change: each SRAM's clock is gated by its chip
-enable, by ECO on the routed D0 lane and translation (Derwent-SRM interface,
-section Power).
+released. Only the partitions change. Each SRAM's clock is gated by its chip
+enable (Derwent-SRM interface, section Power), and the lane takes the write
+queue of Lane pipeline. Translation is an ECO on its routed D0 layout. The
+queue adds registers, so the lane is laid out again from the E0 RTL inside
+D0's lane abstract: the same die, pins, grid and macro places, so that the
+released tops take it unchanged.
 
 Power
 -----
@@ -979,7 +982,13 @@ are idle more often.
 Gates
 -----
 
-A gate at the macro's pin, behind the macro's own leaf buffer, changes no
+In the lane each SRAM's gate comes from the wrapper in the RTL. The clock
+tree is built as in A0, and each gate is then hung on the ungated tree net
+that, with a leaf buffer at the macro's pin, brings the macro nearest the
+registers' mean latency at SS, as A0's macros are. A gate cannot drive the
+macro's 27 fF pin within the 60 ps slew limit itself, so the buffer stays.
+
+In translation, a gate at the macro's pin, behind the macro's own leaf buffer, changes no
 clock net that another sink shares. Its delay at the pin's 27 fF moves the
 macro's clock later, which costs the hold of the macro's inputs 21 to 27 ps
 at FF (an ICGx5) and helps their setup. Its enable sees the edge up to 14 ps
@@ -991,10 +1000,10 @@ which clocks registers too. On translation that moved a hold path by 1.5 ps,
 below D0's worst.
 
 So every gate sits at its pin (ICGx5) except where the macro's input hold at
-FF in D0 is under D0's worst hold plus the pin gate's cost: the lane's second
-bank and translation's slots 4 to 7 take an ICGx2 ahead of the leaf buffer.
-The scan inputs that those leaf loads moved below D0's hold get a buffer each
-(three in the lane, two in translation), and one translation cell whose setup
+FF in D0 is under D0's worst hold plus the pin gate's cost: translation's
+slots 4 to 7 take an ICGx2 ahead of the leaf buffer. The scan inputs that
+those leaf loads moved below D0's hold get a buffer each (two), and one
+translation cell whose setup
 path the new wires' coupling moved 0.07 ps below D0's takes SLVT, with the
 same footprint. Every new cell takes free sites, no cell moves, and only the
 changed nets are routed, every other wire held.
@@ -1006,9 +1015,10 @@ Checks
 * The pulse check counts, in the workload run of each partition's netlist,
   each macro's clock pulses against the cycles with its chip enable high,
   and in a shift run that every macro is pulsed every cycle.
-* The clock-wiring comparison against D0 allows exactly each gate's input
-  net and its macro's old clock net, and only the gated nets as new clock
-  nets.
+* The clock-wiring comparison of translation against D0 allows exactly each
+  gate's input net and its macro's old clock net, and only the gated nets as
+  new clock nets. The lane, a new layout, takes the floorplan check instead,
+  and its sign-off holds its ports, pins, pin order and outline to D0's.
 * The clock-slew check holds every SRAM clock pin to the sign-off's 60 ps at
   every corner and in both modes, and every register's at TT, where the
   sign-off holds it.

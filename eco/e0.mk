@@ -452,9 +452,11 @@ write_queue_depth:
 	@scripts/write_queue_depth --entries 2
 	@$(call own_expect_failure,scripts/write_queue_depth --entries 1,$(OWN_DIR)/write_queue.log,write_queue_depth,write.queue)
 
-# The clock-slew check must stop on the lane's SRAM pins at a 40 ps limit
+# The clock-slew check must stop on the lane's SRAM pins at a 20 ps limit (their leaf buffers give about 26 ps
+# at SS)
 test_clock_slew:
-	@$(call own_expect_failure,$(RUN_LEVEL) LEVEL=srm_lane own_clock_slew SLEW_LIMIT_PS=40 SLEW_CORNERS=SS \
+	@mkdir -p $(OWN_DIR)/clock_slew
+	@$(call own_expect_failure,$(RUN_LEVEL) LEVEL=srm_lane own_clock_slew SLEW_LIMIT_PS=20 SLEW_CORNERS=SS \
 	  SLEW_DIR=$(OWN_DIR)/clock_slew/test,$(OWN_DIR)/clock_slew/test.log,own_clock_slew,u_sram.u_macro/clk)
 
 own_checks_e0:
