@@ -495,12 +495,15 @@ E0 stepping
 ===========
 
 E0 is D1's function for both chips with less power: every SRAM's clock is
-gated by its chip enable, inside the partitions, by ECO on their D0 layouts.
-Nothing changes at the block's pins. Ports, budgets, resets, registers and
-the ``ID`` are D1's, and the tops' layouts are D1's and T0's as released in
-1.4, byte for byte. Only the partitions' views and layouts are new, so a chip
-that takes E0 replaces the partitions' GDS, LEF and Liberty and keeps its
-top.
+gated by its chip enable inside the partitions. Its lanes also take a write
+queue, so that a lane whose ranges alternate between its two banks keeps one
+range a cycle (Derwent-SRM interface, section Throughput and latency).
+Translation is an ECO on its D0 layout; the lane is laid out again inside
+D0's lane abstract, with D0's die, pins and pin order. Nothing changes at the
+block's pins. Ports, budgets, resets, registers and the ``ID`` are D1's, and
+the tops' layouts are D1's and T0's as released in 1.4, byte for byte. Only
+the partitions' views and layouts are new, so a chip that takes E0 replaces
+the partitions' GDS, LEF and Liberty and keeps its top.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +513,7 @@ top.
      - E0
    * - lane
      - 24.06 mW
-     - 16.21 mW
+     - 16.32 mW (run H1)
    * - translation
      - 44.32 mW
      - 36.65 mW
@@ -531,6 +534,6 @@ translation's segment macros.
 The equivalence proofs compare E0's layouts with the synthesis of E0's RTL,
 with the SRAMs as black boxes whose clock input now comes through a gate. So
 E0's function equal to D1's rests on the bench and the gate-level runs, which
-pass unchanged, and on the wrapper's argument: a macro whose chip enable is
+pass with E0's lane-rate case added, and on the wrapper's argument: a macro whose chip enable is
 low changes nothing, clocked or not. In scan shift every SRAM is clocked in
 every cycle, as in D1.
