@@ -58,7 +58,7 @@ report = "$xlate_run/report.json"
 [[macro]]
 name = "srm_lane"
 lef = "$lane_views/srm_lane.lef"
-gds = "build/srm_lane_e0/4_final.gds"
+gds = "build/srm_lane_e0/12_final.gds"
 lib = { slow = "$lane_views/srm_lane_SS.lib", typical = "$lane_views/srm_lane_TT.lib", fast = "$lane_views/srm_lane_FF.lib" }
 report = "$lane_run/report.json"
 
