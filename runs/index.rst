@@ -417,6 +417,26 @@ netlists were not kept have no size figure.
      - 0
      - 9,397 (D1 RTL)
      - as X1 and T2
+   * - H1
+     - ``srm_lane`` (E0)
+     - E0 lane with the write queue laid out again in D0's lane abstract, trial sign-off in a working build
+     - +73.3 at 1081.1
+     - 0
+     - +10.4 FF
+     - 1 gcell edge at global route
+     - 0
+     - 13,531
+     - 16,658
+   * - H2
+     - ``srm_lane_e0``, ``srm_xlate_e0``, ``srm_top_e0``, ``srm_top_t0_e0``
+     - E0's four configurations signed off again on H1's layout, recorded, and E0's own checks
+     - as H1 (lane), +5.4 (translation), tops +29.1 / +23.7 at 1081.1
+     - 0
+     - +10.4, +9.8 FF, tops +7.8 / +5.8
+     - released tops
+     - 0
+     - as H1 and G2
+     - as H1 and G2
    * - V6
      - all
      - first whole run with E0, clean clone of 27621f0, make -j2 -k signoff with the release bars; A0 top
@@ -466,6 +486,7 @@ breakdown, duties and trial gates), ``g2_e0_rounds.rst`` (E0's rounds on the
 partitions), ``g3_e0_signoff.rst`` (E0's four configurations signed off),
 ``v6_release_attempt.rst`` (the first whole run with E0, stopped, not a release),
 ``v7_release.rst`` (the release run of release 1.5, every configuration of the
-seven steppings with the release bars).
+seven steppings with the release bars), ``h1_e0_lane_queue.rst`` (H1 and H2:
+the lane's write queue, its layout and E0 signed off again).
 ``signoff.csv`` holds the figures of the whole runs, written by
 ``signoff run --record``.

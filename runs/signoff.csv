@@ -69,21 +69,24 @@ srm_lane_d0,timed_endpoints,9782
 srm_lane_d0,wire_length_um,167006
 srm_lane_e0,bench_cycles,6971
 srm_lane_e0,bench_idle_latency_cycles,15
+srm_lane_e0,bench_lane_rate_pairs,1
+srm_lane_e0,bench_lane_rate_single,1
+srm_lane_e0,bench_lane_rate_split,0.512
 srm_lane_e0,bench_sack_lost_cycles,0
 srm_lane_e0,bench_stream_end_ns,7361
 srm_lane_e0,bench_stream_start_ns,1957
-srm_lane_e0,cell_area_um2,2024.21
+srm_lane_e0,cell_area_um2,2446.71
 srm_lane_e0,core_area_um2,3605.2
 srm_lane_e0,die_area_um2,10103.4
 srm_lane_e0,excepted_endpoints,0
 srm_lane_e0,exceptions,2
-srm_lane_e0,hold_slack_ns,0.009605
+srm_lane_e0,hold_slack_ns,0.01043
 srm_lane_e0,period_ns,1.0811
-srm_lane_e0,power_mw,16.2084
-srm_lane_e0,setup_slack_ns,0.008382
-srm_lane_e0,synth_cells,11614
-srm_lane_e0,timed_endpoints,9790
-srm_lane_e0,wire_length_um,167042
+srm_lane_e0,power_mw,16.3222
+srm_lane_e0,setup_slack_ns,0.073284
+srm_lane_e0,synth_cells,13531
+srm_lane_e0,timed_endpoints,11934
+srm_lane_e0,wire_length_um,187225
 srm_top,bench_cycles,6947
 srm_top,bench_idle_latency_cycles,15
 srm_top,bench_sack_lost_cycles,0
@@ -171,6 +174,9 @@ srm_top_d1,timed_endpoints,19636
 srm_top_d1,wire_length_um,152358
 srm_top_e0,bench_cycles,6971
 srm_top_e0,bench_idle_latency_cycles,15
+srm_top_e0,bench_lane_rate_pairs,1
+srm_top_e0,bench_lane_rate_single,1
+srm_top_e0,bench_lane_rate_split,0.512
 srm_top_e0,bench_sack_lost_cycles,0
 srm_top_e0,bench_stream_end_ns,7361
 srm_top_e0,bench_stream_start_ns,1957
@@ -181,7 +187,7 @@ srm_top_e0,excepted_endpoints,0
 srm_top_e0,exceptions,2
 srm_top_e0,hold_slack_ns,0.007827
 srm_top_e0,period_ns,1.0811
-srm_top_e0,power_mw,103.511
+srm_top_e0,power_mw,103.939
 srm_top_e0,setup_slack_ns,0.029097
 srm_top_e0,synth_cells,9397
 srm_top_e0,timed_endpoints,19636
@@ -205,6 +211,9 @@ srm_top_t0,timed_endpoints,19636
 srm_top_t0,wire_length_um,173153
 srm_top_t0_e0,bench_cycles,6971
 srm_top_t0_e0,bench_idle_latency_cycles,15
+srm_top_t0_e0,bench_lane_rate_pairs,1
+srm_top_t0_e0,bench_lane_rate_single,1
+srm_top_t0_e0,bench_lane_rate_split,0.512
 srm_top_t0_e0,bench_sack_lost_cycles,0
 srm_top_t0_e0,bench_stream_end_ns,7361
 srm_top_t0_e0,bench_stream_start_ns,1957
@@ -215,7 +224,7 @@ srm_top_t0_e0,excepted_endpoints,0
 srm_top_t0_e0,exceptions,2
 srm_top_t0_e0,hold_slack_ns,0.005811
 srm_top_t0_e0,period_ns,1.0811
-srm_top_t0_e0,power_mw,103.605
+srm_top_t0_e0,power_mw,104.035
 srm_top_t0_e0,setup_slack_ns,0.023669
 srm_top_t0_e0,synth_cells,9397
 srm_top_t0_e0,timed_endpoints,19636
@@ -290,6 +299,9 @@ srm_xlate_d0,timed_endpoints,11952
 srm_xlate_d0,wire_length_um,128026
 srm_xlate_e0,bench_cycles,6971
 srm_xlate_e0,bench_idle_latency_cycles,15
+srm_xlate_e0,bench_lane_rate_pairs,1
+srm_xlate_e0,bench_lane_rate_single,1
+srm_xlate_e0,bench_lane_rate_split,0.512
 srm_xlate_e0,bench_sack_lost_cycles,0
 srm_xlate_e0,bench_stream_end_ns,7361
 srm_xlate_e0,bench_stream_start_ns,1957

@@ -15,11 +15,18 @@ partition (`srm_lane`) placed four times, with 25 SRAM macros.
 | D0 | 925 MHz | ECO on the routed C0 layouts adding `ECC_ERROR` and spare gates |
 | D1 | 925 MHz | metal-only ECO on the D0 top: `STATUS[2]` reads `ECC_ERROR.valid`, `ID` 0x5352_4D03 |
 | T0 | 925 MHz | D1's function, its top laid out again for a 200 x 372 um slot around D0's partitions |
-| E0 | 925 MHz | D1's function for both chips, every SRAM clock gated by its chip enable by ECO on the D0 partitions |
+| E0 | 925 MHz | D1's function for both chips, every SRAM clock gated by its chip enable, and the lane's write queue; translation by ECO on D0's, the lane laid out again in D0's lane abstract |
 
 RTL and bench changes after A0 are patches in `eco/` that make applies to
 copies of the frozen files. D1 and T0 have top configurations only; E0 has
 `srm_lane_e0`, `srm_xlate_e0`, `srm_top_e0` (D1's top) and `srm_top_t0_e0`.
+
+Only E0 carries the lane's write queue, which keeps a lane at one range a
+cycle when its ranges alternate between its two banks. The lanes of A0 to T0
+write each line exactly four cycles after issue and run such traffic at 0.80
+ranges a cycle (Derwent-SRM interface, section Throughput and latency). The
+lane's gate ECO of release 1.5 stays in `eco/e0.mk` and runs at commit
+a92078c; the build and CI no longer run it.
 
 ![srm_top routed, 370 x 200 um](runs/pictures/r7_srm_top_routed.png)
 
@@ -31,9 +38,21 @@ with the release bars from a clean clone, 4 h 2 min. It adds E0, which meets
 its power goal in both chips: 103.51 mW on D1's top and 103.61 mW on T0's,
 against at most 121.2 mW and D1's 142.58 mW.
 
+Since release 1.5, E0's lane takes a write queue, so that a lane whose
+ranges alternate between its two banks merges one range a cycle (runs H1 and
+H2, [runs/h1_e0_lane_queue.rst](runs/h1_e0_lane_queue.rst)). The lane is laid
+out again inside D0's lane abstract, and E0's four configurations are signed
+off again on it in run H2, on the build of commit 74a8e66. E0 still meets its
+power goal: 103.94 mW on D1's top and 104.03 mW on T0's. E0's own checks
+passed in H2 but the released-DEF comparison, since that build had no B0 top
+(14 of the 15 released DEFs equal release 1.4's). That is not a release: no
+whole `make signoff` from a clean clone has run since 1.5. CI (`.ci/run`)
+passed at 74a8e66 in 1,610 s while E0's top runs shared the machine, over
+its 20-minute aim; it was not timed alone.
+
 Signed off, SIGNOFF PASS with every own check passing: A0 at all three
 levels, C0's lane and translation, D0 at all three levels, D1 and T0 (tops),
-and E0's four configurations, all in run V7.
+all in run V7, and E0's four configurations in run H2.
 
 Not signed off: B0 at all three levels and the C0 top. Their rounds changed
 nothing, and the sign-off command's frozen check stops on such a round
@@ -48,24 +67,28 @@ Releases 1.0 to 1.5 are runs V1 to V5 and V7 (V6 was stopped), listed in [runs/i
 
 | target | specification | A0 | B0 | C0 | D0 | D1 | T0 | E0 |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| setup at SS | met | +97.8 / +123.5 / +134.9 ps | +75.0 / +80.5 / +119.9 ps | +8.2 / +4.5 / +54.9 ps | +8.2 / +4.5 / +29.1 ps | top +29.1 ps | top +23.7 ps | +8.4 / +5.4 ps, tops +29.1 / +23.7 ps |
-| hold at FF | met, 8 ps uncertainty | +9.6 / +9.8 / +8.1 ps | as A0 | as A0 | +9.6 / +9.8 / +7.9 ps | top +7.8 ps | top +5.8 ps | +9.6 / +9.8 ps, tops +7.8 / +5.8 ps |
+| setup at SS | met | +97.8 / +123.5 / +134.9 ps | +75.0 / +80.5 / +119.9 ps | +8.2 / +4.5 / +54.9 ps | +8.2 / +4.5 / +29.1 ps | top +29.1 ps | top +23.7 ps | +73.3 / +5.4 ps, tops +29.1 / +23.7 ps |
+| hold at FF | met, 8 ps uncertainty | +9.6 / +9.8 / +8.1 ps | as A0 | as A0 | +9.6 / +9.8 / +7.9 ps | top +7.8 ps | top +5.8 ps | +10.4 / +9.8 ps, tops +7.8 / +5.8 ps |
 | flat setup (SS) / hold (FF), both modes | met | +114.7 / +8.1 ps | +71.7 / +8.1 ps | +3.2 / +8.1 ps | +3.2 / +7.9 ps | +3.2 / +7.8 ps | +3.2 / +5.5 ps | +3.1 / +7.8 ps (D1's chip), +3.1 / +5.5 ps (T0's) |
 | partitions' views at the top | minimum period within the period | met | met | 1,073.0 / 1,077.9 ps | met | D0's | D0's | met |
-| power at the workload | E0: at most 121.2 mW | 134.12 mW | 136.58 mW | 142.51 mW | 142.58 mW | 142.58 mW | 142.68 mW | 103.51 mW (D1's top), 103.61 mW (T0's) |
-| port registers from the mean clock arrival | at most 30 ps | 24.9 ps | as A0 | as A0 | 25.3 ps | 25.3 ps | 25.5 ps | 25.4 ps, 25.7 ps |
+| power at the workload | E0: at most 121.2 mW | 134.12 mW | 136.58 mW | 142.51 mW | 142.58 mW | 142.58 mW | 142.68 mW | 103.94 mW (D1's top), 104.03 mW (T0's) |
+| port registers from the mean clock arrival | at most 30 ps | 24.9 ps | as A0 | as A0 | 25.3 ps | 25.3 ps | 25.5 ps | 26.9 ps, 27.2 ps |
 | SACK blocks lost / idle latency | 0 / at most 18 cycles | 0 / 15 | same RTL | 0 / 15 | 0 / 15 | 0 / 15 | 0 / 15 | 0 / 15 |
-| utilization, lane / translation | 52% / 54% | 51.2% / 54.3% | frozen | no cell added | 51.6% / 54.8% | D0's | D0's | 51.6% / 54.8% |
+| lane rate, ranges alternating between its banks: A B / A A B B / split blocks | 1 / 1 range a cycle / 0.5 blocks a cycle | 0.810 / 0.679 / 0.419 | same RTL | same RTL | same lane RTL | D0's | D0's | 1.000 / 1.000 / 0.512 |
+| utilization, lane / translation | 52% / 54% | 51.2% / 54.3% | frozen | no cell added | 51.6% / 54.8% | D0's | D0's | 62.2% / 54.8% |
 | top outline, channels | about 2:1 (T0: 200 x 372 um), at most 12 um | 370 x 200 um, 11.7 to 11.9 um | frozen | frozen | frozen | frozen | 200 x 372 um, 6.0 to 8.2 um | D1's and T0's |
-| SLVT share of cells | at most 32% per level | 11.1% / 16.3% / 4.4% | as A0 | 11.7% / 16.2% / 4.4% | 11.6% / 16.0% / 4.4% | top 4.4% | top 5.7% | 11.6% / 16.0%, tops as D1, T0 |
-| static IR drop (sums) | 3% per rail; 1.0% a partition, 2.0% the top | 1.84%, 1.92% | 1.89%, 1.97% | 2.00%, 2.08% | as C0 | as D0 | 1.96%, 2.04% | 1.47%, 1.68% (T0's 1.44%, 1.64%) |
-| instances changed | at most 4% per level | base layout | 0 | 226 / 20 / 0 | spares 1.45% / 1.47% / 1.46%, top patch 128 cells | 0 cells, 5 rewired | new top | 0.10% / 0.16%, tops 0 |
-| sign-off verdict | SIGNOFF PASS | PASS (V7) | frozen row open | PASS, PASS, top frozen row open | PASS (V7) | PASS (V7) | PASS (V7) | PASS (V7) |
+| SLVT share of cells | at most 32% per level | 11.1% / 16.3% / 4.4% | as A0 | 11.7% / 16.2% / 4.4% | 11.6% / 16.0% / 4.4% | top 4.4% | top 5.7% | 15.8% / 16.0%, tops as D1, T0 |
+| static IR drop (sums) | 3% per rail; 1.0% a partition, 2.0% the top | 1.84%, 1.92% | 1.89%, 1.97% | 2.00%, 2.08% | as C0 | as D0 | 1.96%, 2.04% | 1.68%, 1.52% (T0's 1.64%, 1.49%) |
+| instances changed | at most 4% per level | base layout | 0 | 226 / 20 / 0 | spares 1.45% / 1.47% / 1.46%, top patch 128 cells | 0 cells, 5 rewired | new top | lane laid out again, translation 0.16%, tops 0 |
+| sign-off verdict | SIGNOFF PASS | PASS (V7) | frozen row open | PASS, PASS, top frozen row open | PASS (V7) | PASS (V7) | PASS (V7) | PASS (H2) |
 
 Two or three figures in a cell are lane / translation / top; IR sums are top
 plus translation or lane. Columns come from runs A0 (9ae9b21), E1 (8e46d06),
-C1 (11042a2), D1, X1, T2 (7e815ba), and G2 and G3 (layouts of a516a79); run V7
-gave the same setup, hold and power figures at every configuration. SRAM timing and
+C1 (11042a2), D1, X1 and T2 (7e815ba); run V7 gave the same setup, hold and
+power figures at every configuration. E0's column comes from runs H1 and H2
+(build of 74a8e66), with translation's layout and figures as run G2's. The
+A0 to T0 lane-rate figures are the bench case on release 1.5's E0 RTL, whose
+lane is A0's but for the SRAM gates. SRAM timing and
 power are estimates, since the kit's SRAM views are typical only (10% derate).
 
 ## Known weaknesses
@@ -85,8 +108,14 @@ power are estimates, since the kit's SRAM views are typical only (10% derate).
 - DRC covers sampled windows at the top. The kit has no LVS deck: the
   sign-off's `lvs` holds each cell's layout to the library's and traces metal
   and vias to every pin, supplies included, but extracts no device.
-- The Murphi lane model omits single-bit errors, appends and merge sums. The
-  own checks across the hierarchy run in `make signoff`, not in CI.
+- The Murphi lane model omits single-bit errors, appends and merge sums, and
+  holds at most four ranges, so it never runs a lane at one range a cycle;
+  the lane's rate rests on the queue-depth search and the bench. The own
+  checks across the hierarchy run in `make signoff`, not in CI.
+- E0's lane fills 62.2% of its free core area against the plan's 52%, since
+  its die is held for the released tops. The sign-off's `rtl` check of it
+  leaves 56 of 8,595 compare points, one macro's write-data inputs, to
+  random cycles instead of a proof.
 
 ## Tools
 
@@ -106,9 +135,10 @@ equivalence checking run through the tools listed in
     make d0_partition-srm_lane   # a partition's D0 (also srm_xlate); d0_top-srm_top the top's
     make d1_top-srm_top          # D1's metal-only patch and sign-off
     make t0_top                  # T0's top laid out and signed off
-    make e0_partition-srm_lane   # a partition's E0 (also srm_xlate); e0_top and e0_t0 the tops
+    make e0_partition-srm_lane   # a partition's E0: the lane by the flow, srm_xlate by ECO; e0_top and e0_t0 the tops
     make own_checks_e0           # E0's own checks (also own_checks_d0, _d1, _t0)
-    make flow-srm_lane           # one level through the flow
+    make flow-srm_lane           # one level through the flow (also srm_lane_e0, E0's lane)
+    make write_queue_depth       # the lane's write queue against every alternating order
     make model                   # Murphi models, outside CI
 
 Results go to `build/`, which is never committed.
