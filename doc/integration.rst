@@ -513,16 +513,16 @@ the partitions' GDS, LEF and Liberty and keeps its top.
      - E0
    * - lane
      - 24.06 mW
-     - 16.32 mW (run H1)
+     - 16.32 mW (runs H1, H2)
    * - translation
      - 44.32 mW
      - 36.65 mW
    * - block, D1's top
      - 142.58 mW
-     - 103.51 mW (run G3)
+     - 103.94 mW (run H2)
    * - block, T0's top
      - 142.68 mW
-     - 103.61 mW (run G3)
+     - 104.03 mW (run H2)
 
 These figures are estimates. The SRAM power is the kit's Liberty clock energy
 (1.345 pJ an edge, now only at enabled edges) and the specification's fixed
