@@ -568,7 +568,11 @@ Rows ER1 to ER3 and EL1 to EL5 come from a review of the plan for stepping
 E0, every SRAM clock gated by its chip enable by ECO on the D0 partitions.
 Rows RV18 and RV19 come from a reading of release 1.4. E0's runs are G1 (power
 breakdown and trial), G2 (the ECO rounds) and G3 (sign-off of the four
-configurations); V7 is release 1.5's run.
+configurations); V7 is release 1.5's run. E0's lane has since taken the write
+queue and been laid out again (runs H1 and H2). Its gates come from the RTL,
+each ahead of a leaf buffer at its macro's pin, so for the lane the rows'
+fixes that name ECO cells are superseded, while its path tables, clock-slew
+check and pulse check run as listed.
 
 .. list-table::
    :header-rows: 1
