@@ -47,8 +47,8 @@ power goal: 103.94 mW on D1's top and 104.03 mW on T0's. E0's own checks
 passed in H2 but the released-DEF comparison, since that build had no B0 top
 (14 of the 15 released DEFs equal release 1.4's). That is not a release: no
 whole `make signoff` from a clean clone has run since 1.5. CI (`.ci/run`)
-passed at 74a8e66 in 1,610 s while E0's top runs shared the machine, over
-its 20-minute aim; it was not timed alone.
+from a clean clone of 84d3cd3, alone on the machine, passed in 1,371 s, over
+its 20-minute aim (1,015 s at release 1.5).
 
 Signed off, SIGNOFF PASS with every own check passing: A0 at all three
 levels, C0's lane and translation, D0 at all three levels, D1 and T0 (tops),
