@@ -11,6 +11,7 @@ include formal/mutants.mk
 include eco/d0.mk
 include eco/d1.mk
 include flow/t0.mk
+include eco/queue.mk
 include eco/e0.mk
 include eco/e0_pulse.mk
 
@@ -40,6 +41,8 @@ $(addprefix %-,srm_top_t0):
 	@$(RUN_LEVEL) LEVEL=srm_top_t0 $*
 $(addprefix %-,srm_lane_e0):
 	@$(RUN_LEVEL) LEVEL=srm_lane_e0 $*
+$(addprefix %-,srm_lane_queue):
+	@$(RUN_LEVEL) LEVEL=srm_lane_queue $*
 
 # ---------------------------------------------------------------------------------------------------------
 # LAYOUT FLOW

@@ -3,13 +3,13 @@
 # Every SRAM clock gated by its chip enable, and the lane's write queue, at D1's clocks. Translation is an ECO
 # on its routed D0 layout; the lane is laid out again by the flow (flow/srm_lane_e0.mk) inside D0's lane
 # abstract. The tops are D1's and T0's layouts as released, signed off again with the E0 partitions. The RTL
-# copy, build/e0/src, is D1's with the patches of eco/e0.
+# copy, build/e0/src, is D1's with the write queue's patches (eco/queue), then the SRAM gates of eco/e0.
 # ---------------------------------------------------------------------------------------------------------
 
 .PHONY: e0_sources
 
 E0_SRC := build/e0/src
-E0_PATCHES := $(D1_PATCHES) $(wildcard eco/e0/*.patch)
+E0_PATCHES := $(D1_PATCHES) $(QUEUE_PATCHES) $(wildcard eco/e0/*.patch)
 
 # The copy is written anew only when a frozen file or a patch changed, so its dates follow its content
 e0_sources:

@@ -1,0 +1,147 @@
+# ---------------------------------------------------------------------------------------------------------
+# LANE WRITE QUEUE, A0 TO T0
+# The lane's write queue, which keeps a lane at one range a cycle when its ranges alternate between its two
+# banks, in every stepping from A0 to T0. The lane RTL of these steppings is one, so one patch (eco/queue)
+# serves them all. It goes on a copy of each stepping's sources, after that stepping's own patches: A0's for
+# A0, B0 and C0, D0's, and D1's for D1 and T0. The lane is laid out again once (flow/srm_lane_queue.mk) at
+# the 925 MHz clock, inside the lane abstract that the released tops hold, and every top is signed off again
+# on it as released.
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: queue_sources
+
+QUEUE_PATCHES := $(wildcard eco/queue/*.patch)
+QUEUE_COPIES := a0 d0 d1
+QUEUE_STEPPING_PATCHES_a0 :=
+QUEUE_STEPPING_PATCHES_d0 := $(D0_PATCHES)
+QUEUE_STEPPING_PATCHES_d1 := $(D1_PATCHES)
+
+# A copy is written anew only when a frozen file or a patch changed, so its dates follow its content
+queue_sources:
+	@for copy in $(QUEUE_COPIES); do \
+	  case $$copy in a0) patches="$(QUEUE_PATCHES)";; d0) patches="$(D0_PATCHES) $(QUEUE_PATCHES)";; \
+	    d1) patches="$(D1_PATCHES) $(QUEUE_PATCHES)";; esac; \
+	  source=build/queue/$$copy/src; rm -rf $$source.new; mkdir -p $$source.new; \
+	  cp -r rtl tb model $$source.new/; \
+	  for patch in $$patches; do \
+	    patch --quiet --no-backup-if-mismatch -d $$source.new -p1 < $$patch \
+	      || { echo "$$patch does not apply to the $$copy copy with the patches before it" >&2; exit 1; }; done; \
+	  if [ -d $$source ] && diff -r -q $$source $$source.new > /dev/null; then rm -rf $$source.new; \
+	    echo "queue_sources: $$source unchanged"; \
+	  else rm -rf $$source; mv $$source.new $$source; echo "queue_sources: $$source written"; fi; \
+	done
+
+# ---------------------------------------------------------------------------------------------------------
+# LANE-RATE CASE
+# The bench's lane-rate case (in the latency run) must fail on the frozen RTL, with the queue's bench, and pass
+# on the A0 copy. Both runs print the rates that they measured.
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: lane_rate_unmended
+
+QUEUE_RATE_DIR = build/queue/lane_rate
+QUEUE_RATE_RUNS = '.bench.plusargs |= map(select(startswith("+test=latency")))'
+
+lane_rate_unmended: queue_sources
+	@rm -rf $(QUEUE_RATE_DIR); mkdir -p $(QUEUE_RATE_DIR)
+	@jq $(QUEUE_RATE_RUNS) designs/srm_top_queue.json > $(QUEUE_RATE_DIR)/mended.json
+	@jq '.files |= map(select(endswith("/srm_lane_write_queue.sv") | not))' $(QUEUE_RATE_DIR)/mended.json \
+	  > $(QUEUE_RATE_DIR)/unmended.json
+	@$(BENCH_SIM) $(QUEUE_RATE_DIR)/mended.json $(QUEUE_RATE_DIR)/mended > $(QUEUE_RATE_DIR)/mended.txt \
+	  || { cat $(QUEUE_RATE_DIR)/mended.txt; echo "the A0 copy with the write queue fails the latency run" >&2; exit 1; }
+	@grep -h "^FIGURE lane_rate" $(QUEUE_RATE_DIR)/mended/run*.log | sed 's/^FIGURE/with the queue:/'
+	@status=0; $(BENCH_SIM) $(QUEUE_RATE_DIR)/unmended.json $(QUEUE_RATE_DIR)/unmended rtl \
+	  > $(QUEUE_RATE_DIR)/unmended.txt || status=$$?; \
+	  if [ $$status -ne 1 ]; then cat $(QUEUE_RATE_DIR)/unmended.txt; \
+	    echo "expected BENCH FAIL on the frozen RTL (exit 1), got exit $$status" >&2; exit 1; fi
+	@grep -q "lane rate .* blocks a cycle" $(QUEUE_RATE_DIR)/unmended/run*.log \
+	  || { echo "the frozen RTL failed the latency run, but not on the lane rate" >&2; exit 1; }
+	@grep -h "^FIGURE lane_rate" $(QUEUE_RATE_DIR)/unmended/run*.log | sed 's/^FIGURE/frozen RTL:/'
+	@echo "lane_rate_unmended: the frozen RTL fails the lane-rate case, the A0 copy passes it"
+
+# ---------------------------------------------------------------------------------------------------------
+# THE LANE
+# Layout by the flow, with views written from its own extraction as A0's lane, and sign-off at 925 MHz. The
+# floorplan check of its placement comes last, so that its utilization miss (listed in signoff/pending) leaves
+# the views to the tops. SIGNOFF_FLAGS (such as --record) goes to the run.
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: queue_lane queue_lane_signoff
+
+QUEUE_LANE_FINAL := build/srm_lane_queue/12_final
+QUEUE_LANE_RUN := $(CURDIR)/build/signoff/srm_lane_queue
+QUEUE_LANE_CORES ?= $(SIGNOFF_PARTITION_CORES)
+
+queue_lane_signoff: queue_sources
+	@$(RUN_LEVEL) LEVEL=srm_lane_queue final views
+	@mkdir -p build/signoff
+	@signoff run signoff/srm_lane_queue.toml -j $(QUEUE_LANE_CORES) --out build/signoff/srm_lane_queue $(SIGNOFF_FLAGS) \
+	  > build/signoff/srm_lane_queue.log 2>&1 \
+	  || { grep -A3 "^FAIL\|^ERROR" build/signoff/srm_lane_queue.log; tail -n 1 build/signoff/srm_lane_queue.log; exit 1; }
+	@tail -n 1 build/signoff/srm_lane_queue.log
+
+queue_lane: queue_lane_signoff
+	@$(RUN_LEVEL) LEVEL=srm_lane_queue -o detail_place check_floorplan
+
+# ---------------------------------------------------------------------------------------------------------
+# THE TOPS
+# Every top as released, its GDS merged again with the lane's write-queue layout, and signed off on the lane's
+# run and views with its own stepping's translation. B0's rounds changed no instance, so its top and
+# translation are A0's layouts; C0's top is A0's too, with C0's translation.
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: queue_top queue_tops queue_power_table
+
+QUEUE_TOPS := srm_top_queue srm_top_b0_queue srm_top_c0_queue srm_top_d0_queue srm_top_d1_queue srm_top_t0_queue
+QUEUE_TOP ?= srm_top_queue
+QUEUE_TOP_CORES ?= 7
+
+# Top DEF and translation layout of each configuration: DEF, GDS, views folder
+QUEUE_LAYOUTS_srm_top_queue := build/srm_top/12_final.def build/srm_xlate/12_final.gds build/srm_xlate/views
+QUEUE_LAYOUTS_srm_top_b0_queue := build/srm_top/12_final.def build/srm_xlate/12_final.gds build/srm_xlate/views
+QUEUE_LAYOUTS_srm_top_c0_queue := build/srm_top_c0/r1/4_final.def build/srm_xlate_c0/r3/4_final.gds \
+  build/srm_xlate_c0/r3/views
+QUEUE_LAYOUTS_srm_top_d0_queue := build/srm_top_d0/4_final.def build/srm_xlate_d0/4_final.gds build/srm_xlate_d0/views
+QUEUE_LAYOUTS_srm_top_d1_queue := build/srm_top_d1/4_final.def build/srm_xlate_d0/4_final.gds build/srm_xlate_d0/views
+QUEUE_LAYOUTS_srm_top_t0_queue := build/srm_top_t0/12_final.def build/srm_xlate_d0/4_final.gds build/srm_xlate_d0/views
+
+QUEUE_TOP_DEF = $(word 1,$(QUEUE_LAYOUTS_$(QUEUE_TOP)))
+QUEUE_TOP_GDS = build/queue/$(QUEUE_TOP)/srm_top.gds
+QUEUE_PARTITION_GDS = $(CURDIR)/$(word 2,$(QUEUE_LAYOUTS_$(QUEUE_TOP))) $(CURDIR)/$(QUEUE_LANE_FINAL).gds
+QUEUE_PARTITION_LEFS = $(CURDIR)/$(word 3,$(QUEUE_LAYOUTS_$(QUEUE_TOP)))/srm_xlate.lef \
+  $(CURDIR)/build/srm_lane_queue/views/srm_lane.lef
+
+queue_merge:
+	@test "$(LEVEL)" = srm_top || { echo "queue_merge is the top's: make queue_merge-srm_top" >&2; exit 1; }
+	@test -n "$(QUEUE_LAYOUTS_$(QUEUE_TOP))" || { echo "QUEUE_TOP is one of $(QUEUE_TOPS)" >&2; exit 1; }
+	@test -s $(QUEUE_TOP_DEF) || { echo "no released top DEF $(QUEUE_TOP_DEF)" >&2; exit 1; }
+	@mkdir -p build/queue/$(QUEUE_TOP)/logs
+	@key=$$(cat $(QUEUE_TOP_DEF) $(QUEUE_PARTITION_GDS) $(QUEUE_PARTITION_LEFS) $(SCRIPTS_DIR)/gds_merge.py | sha256sum | cut -d' ' -f1); \
+	if [ -s $(QUEUE_TOP_GDS) ] && [ "$$(cat $(QUEUE_TOP_GDS).key 2>/dev/null)" = "$$key" ]; then \
+	  echo "gds: inputs unchanged, kept $(QUEUE_TOP_GDS)"; \
+	else \
+	  rm -f $(QUEUE_TOP_GDS) $(QUEUE_TOP_GDS).key; \
+	  $(KLAYOUT) -r $(SCRIPTS_DIR)/gds_merge.py -rd def_file=$(CURDIR)/$(QUEUE_TOP_DEF) -rd gds=$(CURDIR)/$(QUEUE_TOP_GDS) \
+	    -rd top=srm_top -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES) $(QUEUE_PARTITION_LEFS)" \
+	    -rd cells="$(GDS_FILES) $(QUEUE_PARTITION_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	    > build/queue/$(QUEUE_TOP)/logs/gds.log 2>&1 || { tail -5 build/queue/$(QUEUE_TOP)/logs/gds.log; exit 1; }; \
+	  echo "$$key" > $(QUEUE_TOP_GDS).key; tail -1 build/queue/$(QUEUE_TOP)/logs/gds.log; \
+	fi
+
+# The lane's figure in the top's [power] table against its run's power_mw, to the table's 0.01 mW
+queue_power_table:
+	@measured=$$(jq -r '.figures.power_mw' $(QUEUE_LANE_RUN)/report.json 2>/dev/null); \
+	  test -n "$$measured" -a "$$measured" != null || { echo "no power figure in the lane's run" >&2; exit 1; }; \
+	  stated=$$(sed -n 's/^macro_mw\.srm_lane = //p' signoff/$(QUEUE_TOP).toml); \
+	  test "$$(printf '%.2f' $$measured)" = "$$(printf '%.2f' $$stated)" \
+	    || { echo "FAIL  signoff/$(QUEUE_TOP).toml states the lane at $$stated mW, its run measured $$measured mW" >&2; exit 1; }; \
+	  echo "PASS  $(QUEUE_TOP) power table: lane $$stated mW, as its run"
+
+queue_top: queue_sources queue_power_table
+	@$(RUN_LEVEL) LEVEL=srm_top queue_merge QUEUE_TOP=$(QUEUE_TOP)
+	@mkdir -p build/signoff
+	@status=0; $(call signoff_run,$(QUEUE_TOP),$(QUEUE_TOP_CORES)) || status=1; \
+	  tail -n 1 build/signoff/$(QUEUE_TOP).log; exit $$status
+
+queue_tops:
+	@for top in $(QUEUE_TOPS); do $(MAKE) --no-print-directory queue_top QUEUE_TOP=$$top || exit 1; done
