@@ -327,18 +327,21 @@ SLEW_DB ?= $(CURDIR)/$(E0_FINAL).odb
 SLEW_RUN ?= $(E0_SIGNOFF_RUN)
 SLEW_DIR ?= $(OWN_DIR)/clock_slew/$(LEVEL)
 SLEW_CORNERS ?= SS TT FF
+SLEW_PERIOD ?= $(D0_PERIOD)
+# The partitions' views at the top, each as a path without its corner and extension
+SLEW_PARTITION_VIEWS ?=
 
 own_clock_slew:
 	@mkdir -p $(SLEW_DIR)
 	@test -s $(SLEW_DB) || { echo "FAIL  clock slew: no database $(SLEW_DB)" >&2; exit 1; }
 	@status=0; for corner in $(SLEW_CORNERS); do for mode in func shift; do \
 	  case $$corner in SS) libs='$(SLOW_LIB_FILES)';; TT) libs='$(TYPICAL_LIB_FILES)';; FF) libs='$(FAST_LIB_FILES)';; esac; \
-	  case $(LEVEL) in srm_top*) views="$(foreach level,srm_xlate srm_lane,$(subst %,$(subst srm_,,$(level)),$(SLEW_VIEWS))/$(level)_$$corner.lib)";; *) views=;; esac; \
+	  case $(LEVEL) in srm_top*) views="$(if $(SLEW_PARTITION_VIEWS),$(addsuffix _$$corner.lib,$(SLEW_PARTITION_VIEWS)),$(foreach level,srm_xlate srm_lane,$(subst %,$(subst srm_,,$(level)),$(SLEW_VIEWS))/$(level)_$$corner.lib))";; *) views=;; esac; \
 	  parasitics=$(SLEW_RUN)/parasitics/$$corner.spef; \
 	  test -s $$parasitics || { echo "FAIL  clock slew: no parasitics $$parasitics"; status=1; continue; }; \
 	  log=$(SLEW_DIR)/$${corner}_$$mode.log; \
 	  CHECKPOINT_IN=$(SLEW_DB) LIB_FILES="$$libs" ADDITIONAL_LIBS="$$views" CORNERS= SDC_MODE=$$mode \
-	    SDC_FILE=$(CURDIR)/constraints/$(SDC_LEVEL).$$mode.sdc CLOCK_PERIOD=$(D0_PERIOD) NUM_CORES=4 \
+	    SDC_FILE=$(CURDIR)/constraints/$(SDC_LEVEL).$$mode.sdc CLOCK_PERIOD=$(SLEW_PERIOD) NUM_CORES=4 \
 	    SLEW_PARASITICS=$$parasitics SLEW_CORNER=$$corner SLEW_LIMIT_PS=$(SLEW_LIMIT_PS) \
 	    SLEW_REPORT=$(SLEW_DIR)/$${corner}_$${mode}_sram.txt $(PNR) $(CURDIR)/scripts/clock_slew.tcl > $$log 2>&1 \
 	    || { tail -3 $$log; echo "FAIL  clock slew $$corner $$mode: the timer stopped, see $$log"; status=1; continue; }; \

@@ -145,3 +145,126 @@ queue_top: queue_sources queue_power_table
 
 queue_tops:
 	@for top in $(QUEUE_TOPS); do $(MAKE) --no-print-directory queue_top QUEUE_TOP=$$top || exit 1; done
+
+# ---------------------------------------------------------------------------------------------------------
+# OWN CHECKS
+# Each chip's own checks with the lane's write-queue layout: flat timing at its period in both modes at SS and
+# FF with the port registers' arrival, the IR-drop sums (currents also scaled to its clock), SLVT, scan shift
+# through every chain and the clock slew at every clock pin. Then the lane's own clock slew, the four-state run
+# of each copy, the lane-rate case on the frozen RTL, the queue-depth search and the lane's floorplan check.
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: own_checks_queue own_chip_queue own_scan_shift_queue xcheck_queue
+
+QUEUE_CHIPS := a0 b0 c0 d0 d1 t0
+
+# Each chip: top configuration, top database, translation's run, database and views, period, clock in MHz
+QUEUE_CHIP_a0 := srm_top_queue build/srm_top/12_final build/signoff/srm_xlate build/srm_xlate/12_final \
+  build/srm_xlate/views 1219.5 820
+QUEUE_CHIP_b0 := srm_top_b0_queue build/srm_top/12_final build/signoff/srm_xlate build/srm_xlate/12_final \
+  build/srm_xlate/views 1176.5 850
+QUEUE_CHIP_c0 := srm_top_c0_queue build/srm_top_c0/r1/4_final build/signoff/srm_xlate_c0_r3 \
+  build/srm_xlate_c0/r3/4_final build/srm_xlate_c0/r3/views 1081.1 925
+QUEUE_CHIP_d0 := srm_top_d0_queue build/srm_top_d0/4_final build/signoff/srm_xlate_d0 build/srm_xlate_d0/4_final \
+  build/srm_xlate_d0/views 1081.1 925
+QUEUE_CHIP_d1 := srm_top_d1_queue build/srm_top_d1/4_final build/signoff/srm_xlate_d0 build/srm_xlate_d0/4_final \
+  build/srm_xlate_d0/views 1081.1 925
+QUEUE_CHIP_t0 := srm_top_t0_queue build/srm_top_t0/12_final build/signoff/srm_xlate_d0 build/srm_xlate_d0/4_final \
+  build/srm_xlate_d0/views 1081.1 925
+
+QUEUE_CHIP ?= a0
+queue_chip = $(word $(1),$(QUEUE_CHIP_$(QUEUE_CHIP)))
+QUEUE_CHIP_DIR = $(OWN_DIR)/queue_$(QUEUE_CHIP)
+
+own_chip_queue:
+	@test -n "$(QUEUE_CHIP_$(QUEUE_CHIP))" || { echo "QUEUE_CHIP is one of $(QUEUE_CHIPS)" >&2; exit 1; }
+	@failed=""; for check in own_flat_timing own_clock_latency own_ir; do \
+	  $(MAKE) --no-print-directory $$check -o own_levels OWN_PERIOD=$(call queue_chip,6) OWN_IR_MHZ=$(call queue_chip,7) \
+	    OWN_RUNS="srm_top=build/signoff/$(call queue_chip,1) srm_xlate=$(call queue_chip,3) srm_lane=build/signoff/srm_lane_queue" \
+	    OWN_DIR=$(QUEUE_CHIP_DIR) OWN_EXPORT_DIR=$(OWN_EXPORT_DIR) || failed="$$failed $$check"; done; \
+	  scripts/slvt_share srm_lane $(QUEUE_LANE_FINAL).def srm_xlate $(call queue_chip,4).def \
+	    srm_top $(call queue_chip,2).def || failed="$$failed own_slvt"; \
+	  $(MAKE) --no-print-directory own_scan_shift_queue || failed="$$failed own_scan_shift_queue"; \
+	  $(RUN_LEVEL) LEVEL=srm_top own_clock_slew SLEW_DB=$(CURDIR)/$(call queue_chip,2).odb \
+	    SLEW_RUN=$(CURDIR)/build/signoff/$(call queue_chip,1) SLEW_PERIOD=$(call queue_chip,6) \
+	    SLEW_PARTITION_VIEWS="$(CURDIR)/$(call queue_chip,5)/srm_xlate $(CURDIR)/build/srm_lane_queue/views/srm_lane" \
+	    SLEW_DIR=$(QUEUE_CHIP_DIR)/clock_slew || failed="$$failed own_clock_slew"; \
+	  if [ -n "$$failed" ]; then echo "own checks of $(QUEUE_CHIP) with the write queue failed:$$failed" >&2; exit 1; fi
+
+own_scan_shift_queue:
+	@mkdir -p $(QUEUE_CHIP_DIR)/scan_shift
+	@for database in srm_top:$(call queue_chip,2) srm_xlate:$(call queue_chip,4) srm_lane:$(QUEUE_LANE_FINAL); do \
+	  level=$${database%%:*}; base=$${database#*:}; \
+	  CHECKPOINT_IN=$(CURDIR)/$$base.odb NETLIST_OUT=$(QUEUE_CHIP_DIR)/scan_shift/$$level.v \
+	    $(PNR) scripts/write_netlist.tcl > $(QUEUE_CHIP_DIR)/scan_shift/$$level.log 2>&1 \
+	    || { tail -5 $(QUEUE_CHIP_DIR)/scan_shift/$$level.log; exit 1; }; \
+	  echo "$$level: netlist of $$base.odb"; done
+	@$(SCAN_SHIFT) queue_$(QUEUE_CHIP) srm_top $(addprefix $(QUEUE_CHIP_DIR)/scan_shift/,srm_top.v srm_xlate.v srm_lane.v)
+
+xcheck_queue: queue_sources
+	@status=0; for pair in a0:srm_top_queue d0:srm_top_d0_queue d1:srm_top_d1_queue; do \
+	  copy=$${pair%%:*}; XCHECK_DESIGN=$(CURDIR)/designs/$${pair#*:}.json \
+	    XCHECK_BENCH=build/queue/$$copy/src/tb/srm_xcheck_tb.sv $(XCHECK) queue_$$copy || status=1; done; exit $$status
+
+own_checks_queue:
+	@failed=""; \
+	  for chip in $(QUEUE_CHIPS); do $(MAKE) --no-print-directory own_chip_queue QUEUE_CHIP=$$chip || failed="$$failed own_chip_queue/$$chip"; done; \
+	  $(RUN_LEVEL) LEVEL=srm_lane_queue own_clock_slew SLEW_DB=$(CURDIR)/$(QUEUE_LANE_FINAL).odb SLEW_RUN=$(QUEUE_LANE_RUN) \
+	    || failed="$$failed own_clock_slew/srm_lane_queue"; \
+	  $(MAKE) --no-print-directory xcheck_queue || failed="$$failed xcheck_queue"; \
+	  $(MAKE) --no-print-directory lane_rate_unmended || failed="$$failed lane_rate_unmended"; \
+	  $(MAKE) --no-print-directory write_queue_depth || failed="$$failed write_queue_depth"; \
+	  $(RUN_LEVEL) LEVEL=srm_lane_queue -o detail_place check_floorplan || failed="$$failed check_floorplan/srm_lane_queue"; \
+	  if [ -n "$$failed" ]; then echo "own checks with the write queue failed:$$failed" >&2; exit 1; fi
+
+# ---------------------------------------------------------------------------------------------------------
+# HAND-OFF
+# The lane once, from its layout, the flow's views and the parasitics of its run. Each stepping's top is its
+# released layout with views written again on the write-queue lane's views and its own translation's, from the
+# parasitics of its run, in build/queue/TOP/views. Translation's folders are those of each stepping's own
+# hand-off.
+# ---------------------------------------------------------------------------------------------------------
+
+.PHONY: handoff_queue handoff_queue_lane queue_top_views handoff_queue_top
+
+QUEUE_HANDOFF_DIR = $(HANDOFF_DIR)/queue
+handoff_queue_lane:
+	@test "$(LEVEL)" = srm_lane || { echo "handoff_queue_lane is the lane's: make handoff_queue_lane-srm_lane" >&2; exit 1; }
+	@$(call handoff_copy,$(QUEUE_HANDOFF_DIR)/srm_lane,$(CURDIR)/$(QUEUE_LANE_FINAL),$(CURDIR)/build/srm_lane_queue/views,\
+	  $(QUEUE_LANE_RUN)/parasitics/SS.spef,CLOCK_PERIOD=1081.1)
+	@for corner in SS TT FF; do \
+	  cp $(QUEUE_LANE_RUN)/parasitics/$$corner.spef $(QUEUE_HANDOFF_DIR)/srm_lane/srm_lane_$$corner.spef; done
+
+QUEUE_TOP_DIR = $(CURDIR)/build/queue/$(QUEUE_TOP)
+QUEUE_TOP_RUN = $(CURDIR)/build/signoff/$(QUEUE_TOP)
+QUEUE_TOP_DB = $(CURDIR)/$(basename $(QUEUE_TOP_DEF))
+QUEUE_TOP_PERIOD = $(word 6,$(QUEUE_CHIP_$(patsubst srm_top_%_queue,%,$(patsubst srm_top_queue,srm_top_a0_queue,$(QUEUE_TOP)))))
+QUEUE_TOP_VIEWS = $(CURDIR)/$(word 3,$(QUEUE_LAYOUTS_$(QUEUE_TOP)))/srm_xlate $(CURDIR)/build/srm_lane_queue/views/srm_lane
+
+# As E0's tops: one session a corner, only on the layout and parasitics that the top's run judged
+queue_top_views:
+	@judged=$$(jq -r '.inputs["$(QUEUE_TOP_DEF)"] // empty' $(QUEUE_TOP_RUN)/report.json 2>/dev/null || true); \
+	  if [ -z "$$judged" ] || [ "$$judged" != "$$(sha256sum < $(QUEUE_TOP_DEF) | cut -d' ' -f1)" ]; then \
+	    echo "the sign-off run $(QUEUE_TOP_RUN) did not judge $(QUEUE_TOP_DEF) as it is now" >&2; exit 1; fi
+	@for corner in $(VIEW_CORNERS); do \
+	  case $$corner in SS) libs='$(SLOW_LIB_FILES)';; TT) libs='$(TYPICAL_LIB_FILES)';; FF) libs='$(FAST_LIB_FILES)';; esac; \
+	  parasitics=$(QUEUE_TOP_RUN)/parasitics/$$corner.spef; \
+	  test -s $$parasitics || { echo "no sign-off parasitics $$parasitics" >&2; exit 1; }; \
+	  RESULTS_DIR=$(QUEUE_TOP_DIR) LOG_DIR=$(QUEUE_TOP_DIR)/logs REPORTS_DIR=$(QUEUE_TOP_DIR)/reports \
+	    CLOCK_PERIOD=$(QUEUE_TOP_PERIOD) NUM_CORES=4 CHECKPOINT_IN=$(QUEUE_TOP_DB).odb VIEW_CORNER=$$corner LIB_FILES="$$libs" \
+	    ADDITIONAL_LIBS="$(addsuffix _$$corner.lib,$(QUEUE_TOP_VIEWS))" VIEW_PARASITICS=$$parasitics \
+	    $(STAGE) views_$$corner layout $(CURDIR)/eco/views.tcl $(QUEUE_TOP_DIR)/views/srm_top_$$corner.lib \
+	    $(QUEUE_TOP_DB).odb $$parasitics; \
+	  grep -h "^Views" $(QUEUE_TOP_DIR)/logs/views_$$corner.log; \
+	  test -s $(QUEUE_TOP_DIR)/views/srm_top_$$corner.latency; \
+	done
+
+handoff_queue_top: queue_top_views
+	@$(call handoff_copy,$(QUEUE_HANDOFF_DIR)/$(QUEUE_TOP),$(QUEUE_TOP_DB),$(QUEUE_TOP_DIR)/views,$(QUEUE_TOP_RUN)/parasitics/SS.spef,\
+	  CLOCK_PERIOD=$(QUEUE_TOP_PERIOD) ADDITIONAL_LIBS="$(addsuffix _SS.lib,$(QUEUE_TOP_VIEWS))")
+	@cp $(CURDIR)/$(QUEUE_TOP_GDS) $(QUEUE_HANDOFF_DIR)/$(QUEUE_TOP)/srm_top.gds
+	@for corner in SS TT FF; do cp $(QUEUE_TOP_RUN)/parasitics/$$corner.spef $(QUEUE_HANDOFF_DIR)/$(QUEUE_TOP)/srm_top_$$corner.spef; done
+
+handoff_queue:
+	@$(RUN_LEVEL) LEVEL=srm_lane handoff_queue_lane
+	@for top in $(QUEUE_TOPS); do $(RUN_LEVEL) LEVEL=srm_top handoff_queue_top QUEUE_TOP=$$top; done
