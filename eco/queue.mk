@@ -33,31 +33,33 @@ queue_sources:
 
 # ---------------------------------------------------------------------------------------------------------
 # LANE-RATE CASE
-# The bench's lane-rate case (in the latency run) must fail on the frozen RTL, with the queue's bench, and pass
-# on the A0 copy. Both runs print the rates that they measured.
+# The bench's lane-rate case (in the latency run) must pass on each copy with the write queue and fail on the
+# same stepping's sources without it: the frozen RTL for A0, the D0 and D1 copies. Every run prints the rates
+# that it measured.
 # ---------------------------------------------------------------------------------------------------------
 
 .PHONY: lane_rate_unmended
 
 QUEUE_RATE_DIR = build/queue/lane_rate
-QUEUE_RATE_RUNS = '.bench.plusargs |= map(select(startswith("+test=latency")))'
+QUEUE_RATE_CASES := a0:srm_top_queue:rtl d0:srm_top_d0_queue:build/d0/src/rtl d1:srm_top_d1_queue:build/d1/src/rtl
 
-lane_rate_unmended: queue_sources
+lane_rate_unmended: queue_sources d0_sources d1_sources
 	@rm -rf $(QUEUE_RATE_DIR); mkdir -p $(QUEUE_RATE_DIR)
-	@jq $(QUEUE_RATE_RUNS) designs/srm_top_queue.json > $(QUEUE_RATE_DIR)/mended.json
-	@jq '.files |= map(select(endswith("/srm_lane_write_queue.sv") | not))' $(QUEUE_RATE_DIR)/mended.json \
-	  > $(QUEUE_RATE_DIR)/unmended.json
-	@$(BENCH_SIM) $(QUEUE_RATE_DIR)/mended.json $(QUEUE_RATE_DIR)/mended > $(QUEUE_RATE_DIR)/mended.txt \
-	  || { cat $(QUEUE_RATE_DIR)/mended.txt; echo "the A0 copy with the write queue fails the latency run" >&2; exit 1; }
-	@grep -h "^FIGURE lane_rate" $(QUEUE_RATE_DIR)/mended/run*.log | sed 's/^FIGURE/with the queue:/'
-	@status=0; $(BENCH_SIM) $(QUEUE_RATE_DIR)/unmended.json $(QUEUE_RATE_DIR)/unmended rtl \
-	  > $(QUEUE_RATE_DIR)/unmended.txt || status=$$?; \
-	  if [ $$status -ne 1 ]; then cat $(QUEUE_RATE_DIR)/unmended.txt; \
-	    echo "expected BENCH FAIL on the frozen RTL (exit 1), got exit $$status" >&2; exit 1; fi
-	@grep -q "lane rate .* blocks a cycle" $(QUEUE_RATE_DIR)/unmended/run*.log \
-	  || { echo "the frozen RTL failed the latency run, but not on the lane rate" >&2; exit 1; }
-	@grep -h "^FIGURE lane_rate" $(QUEUE_RATE_DIR)/unmended/run*.log | sed 's/^FIGURE/frozen RTL:/'
-	@echo "lane_rate_unmended: the frozen RTL fails the lane-rate case, the A0 copy passes it"
+	@for case in $(QUEUE_RATE_CASES); do \
+	  IFS=: read copy design unmended <<< "$$case"; dir=$(QUEUE_RATE_DIR)/$$copy; mkdir -p $$dir; \
+	  jq '.bench.plusargs |= map(select(startswith("+test=latency")))' designs/$$design.json > $$dir/mended.json; \
+	  jq '.files |= map(select(endswith("/srm_lane_write_queue.sv") | not))' $$dir/mended.json > $$dir/unmended.json; \
+	  $(BENCH_SIM) $$dir/mended.json $$dir/mended > $$dir/mended.txt \
+	    || { cat $$dir/mended.txt; echo "the $$copy copy with the write queue fails the latency run" >&2; exit 1; }; \
+	  grep -h "^FIGURE lane_rate" $$dir/mended/run*.log | sed "s|^FIGURE|$$copy with the queue:|"; \
+	  status=0; $(BENCH_SIM) $$dir/unmended.json $$dir/unmended $$unmended > $$dir/unmended.txt || status=$$?; \
+	  if [ $$status -ne 1 ]; then cat $$dir/unmended.txt; \
+	    echo "expected BENCH FAIL on $$unmended (exit 1), got exit $$status" >&2; exit 1; fi; \
+	  grep -q "lane rate .* blocks a cycle" $$dir/unmended/run*.log \
+	    || { echo "$$unmended failed the latency run, but not on the lane rate" >&2; exit 1; }; \
+	  grep -h "^FIGURE lane_rate" $$dir/unmended/run*.log | sed "s|^FIGURE|$$copy without it ($$unmended):|"; \
+	done
+	@echo "lane_rate_unmended: every stepping's sources fail the lane-rate case without the queue and pass it with"
 
 # ---------------------------------------------------------------------------------------------------------
 # THE LANE
@@ -151,7 +153,8 @@ queue_tops:
 # Each chip's own checks with the lane's write-queue layout: flat timing at its period in both modes at SS and
 # FF with the port registers' arrival, the IR-drop sums (currents also scaled to its clock), SLVT, scan shift
 # through every chain and the clock slew at every clock pin. Then the lane's own clock slew, the four-state run
-# of each copy, the lane-rate case on the frozen RTL, the queue-depth search and the lane's floorplan check.
+# of each copy, the lane-rate case on the frozen RTL, the queue-depth search and the lane's floorplan checks,
+# placed and final.
 # ---------------------------------------------------------------------------------------------------------
 
 .PHONY: own_checks_queue own_chip_queue own_scan_shift_queue xcheck_queue
@@ -215,6 +218,8 @@ own_checks_queue:
 	  $(MAKE) --no-print-directory lane_rate_unmended || failed="$$failed lane_rate_unmended"; \
 	  $(MAKE) --no-print-directory write_queue_depth || failed="$$failed write_queue_depth"; \
 	  $(RUN_LEVEL) LEVEL=srm_lane_queue -o detail_place check_floorplan || failed="$$failed check_floorplan/srm_lane_queue"; \
+	  $(MAKE) --no-print-directory own_floorplan_level-srm_lane_queue FIGURES_DEF=$(CURDIR)/$(QUEUE_LANE_FINAL).def \
+	    || failed="$$failed own_floorplan/srm_lane_queue"; \
 	  if [ -n "$$failed" ]; then echo "own checks with the write queue failed:$$failed" >&2; exit 1; fi
 
 # ---------------------------------------------------------------------------------------------------------
