@@ -869,6 +869,26 @@ signoff.e0_srm_top: signoff.d1_srm_top signoff.e0_srm_lane signoff.e0_srm_xlate 
 signoff.e0_t0: signoff.t0_srm_top signoff.e0_srm_lane signoff.e0_srm_xlate | signoff.own_checks_t0
 	@$(call signoff_step,$(MAKE) --no-print-directory e0_t0 SIGNOFF_CORES=$(SIGNOFF_TOP_CORES),srm_top_t0_e0)
 
+# WRITE QUEUE, A0 TO T0
+# The targets are those of eco/queue.mk. The lane is laid out in A0's lane die; each top waits for its own
+# released layout and translation run. The lane's floorplan checks, whose utilization miss is listed, run with
+# the own checks, so that a miss does not hold the tops back.
+signoff.queue_lane: signoff.a0_srm_lane | signoff.srm_lane
+	@$(call signoff_step,$(MAKE) --no-print-directory queue_lane_signoff QUEUE_LANE_CORES=$(SIGNOFF_PARTITION_CORES),srm_lane_queue)
+queue_signoff_step = $(call signoff_step,$(MAKE) --no-print-directory queue_top QUEUE_TOP=$(1) QUEUE_TOP_CORES=$(SIGNOFF_TOP_CORES),$(1))
+signoff.queue_a0: signoff.queue_lane signoff.srm_xlate signoff.a0_srm_top
+	@$(call queue_signoff_step,srm_top_queue)
+signoff.queue_b0: signoff.queue_lane signoff.srm_xlate signoff.a0_srm_top
+	@$(call queue_signoff_step,srm_top_b0_queue)
+signoff.queue_c0: signoff.queue_lane signoff.c0_srm_xlate signoff.c0_srm_top
+	@$(call queue_signoff_step,srm_top_c0_queue)
+signoff.queue_d0: signoff.queue_lane signoff.d0_srm_xlate signoff.d0_srm_top
+	@$(call queue_signoff_step,srm_top_d0_queue)
+signoff.queue_d1: signoff.queue_lane signoff.d0_srm_xlate signoff.d1_srm_top
+	@$(call queue_signoff_step,srm_top_d1_queue)
+signoff.queue_t0: signoff.queue_lane signoff.d0_srm_xlate signoff.t0_layout
+	@$(call queue_signoff_step,srm_top_t0_queue)
+
 # OWN CHECKS
 # Every group reads the levels that the A0 group exports. D1's and T0's both run the four-state check of the
 # D1 copy in one folder, so T0's waits for D1's.
@@ -887,6 +907,9 @@ signoff.own_checks_t0: signoff.t0_srm_top | signoff.own_checks signoff.own_check
 signoff.own_checks_e0: signoff.e0_srm_top signoff.e0_t0 \
   | $(foreach stepping,b0 c0 d0 d1 t0,signoff.own_checks_$(stepping))
 	@$(call signoff_step,$(MAKE) --no-print-directory own_checks_e0)
+signoff.own_checks_queue: $(foreach chip,a0 b0 c0 d0 d1 t0,signoff.queue_$(chip)) \
+  | $(foreach stepping,b0 c0 d0 d1 t0 e0,signoff.own_checks_$(stepping))
+	@$(call signoff_step,$(MAKE) --no-print-directory own_checks_queue)
 
 # STEPPINGS
 # make signoff runs the steps of SIGNOFF_STEPPINGS, E0 once eco/e0.mk is there. Each stepping is also a
@@ -898,9 +921,10 @@ SIGNOFF_STEPS_d0 := d0_srm_lane d0_srm_xlate d0_srm_top d0_timing own_checks_d0
 SIGNOFF_STEPS_d1 := d1_synth d1_srm_top d1_timing own_released_defs own_checks_d1
 SIGNOFF_STEPS_t0 := t0_layout t0_srm_top own_checks_t0
 SIGNOFF_STEPS_e0 := e0_srm_lane e0_srm_xlate e0_srm_top e0_t0 own_checks_e0
-SIGNOFF_ALL_STEPPINGS := a0 b0 c0 d0 d1 t0 e0
+SIGNOFF_STEPS_queue := queue_lane queue_a0 queue_b0 queue_c0 queue_d0 queue_d1 queue_t0 own_checks_queue
+SIGNOFF_ALL_STEPPINGS := a0 b0 c0 d0 d1 t0 e0 queue
 SIGNOFF_ALL_STEPS := $(foreach stepping,$(SIGNOFF_ALL_STEPPINGS),$(SIGNOFF_STEPS_$(stepping)))
-SIGNOFF_STEPPINGS ?= a0 b0 c0 d0 d1 t0 $(if $(wildcard eco/e0.mk),e0)
+SIGNOFF_STEPPINGS ?= a0 b0 c0 d0 d1 t0 $(if $(wildcard eco/e0.mk),e0) queue
 SIGNOFF_STEPS = $(foreach stepping,$(SIGNOFF_STEPPINGS),$(SIGNOFF_STEPS_$(stepping)))
 
 .PHONY: $(addprefix signoff.,$(SIGNOFF_ALL_STEPPINGS) $(SIGNOFF_ALL_STEPS))
@@ -915,24 +939,26 @@ $(addprefix signoff.,$(SIGNOFF_ALL_STEPPINGS)):
 # 44 minutes behind them.
 SIGNOFF_FIRST := a0_srm_lane a0_srm_xlate a0_srm_top srm_lane srm_xlate srm_top c0_srm_xlate c0_srm_lane \
   c0_srm_top d0_srm_lane d0_srm_xlate d1_synth d0_srm_top t0_layout d1_srm_top t0_srm_top own_checks \
-  own_checks_d1 own_checks_t0 e0_srm_lane e0_srm_xlate e0_srm_top e0_t0
+  own_checks_d1 own_checks_t0 queue_lane queue_a0 queue_d1 queue_t0 e0_srm_lane e0_srm_xlate e0_srm_top e0_t0 \
+  queue_d0 queue_b0 queue_c0
 SIGNOFF_ORDER = $(filter $(SIGNOFF_STEPS),$(SIGNOFF_FIRST)) $(filter-out $(SIGNOFF_FIRST),$(SIGNOFF_STEPS))
 signoff: $(addprefix signoff.,$(SIGNOFF_ORDER))
 	@$(call signoff_gather,$(SIGNOFF_STEPS))
 
 # ---------------------------------------------------------------------------------------------------------
 # CONTINUOUS INTEGRATION
-# The README's test command. Function groups of the sign-off at the top, the lane's flow through global
-# placement with its equivalence proof, the four-state run, the early constraint checks of every level
-# and the own checks' failing inputs.
+# The README's test command. Function groups of the sign-off at the top on the write-queue copies of A0, D0
+# and D1, the A0 lane's flow through global placement with its equivalence proof, the four-state run, the
+# early constraint checks of every level and the own checks' failing inputs. The write-queue lane is laid
+# out in A0's routed die, which CI does not build, so its early run takes its synthesis.
 # ---------------------------------------------------------------------------------------------------------
 
 .PHONY: check check_function check_function_d0 check_early
 
 SIGNOFF_CORES ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-check_function:
-	signoff run signoff/srm_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_function
+check_function: queue_sources
+	signoff run signoff/srm_top_queue.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_function
 
 check_early:
 	@$(RUN_LEVEL) LEVEL=srm_lane global_place
@@ -941,16 +967,19 @@ check_early:
 	@$(RUN_LEVEL) LEVEL=srm_xlate synth
 	signoff run signoff/srm_xlate.toml --early build/srm_xlate/synth.v -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_early_srm_xlate
+	@$(RUN_LEVEL) LEVEL=srm_lane_queue synth
+	signoff run signoff/srm_lane_queue.toml --early build/srm_lane_queue/synth.v -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_early_srm_lane_queue
 	@$(RUN_LEVEL) LEVEL=srm_top synth
-	signoff run signoff/srm_top.toml --early build/srm_top/synth.v -j $(SIGNOFF_CORES) \
-	  --out build/signoff/ci_early_srm_top
+	signoff run signoff/srm_top_queue.toml --early build/srm_top/synth.v -D lane_views=build/srm_lane/views \
+	  -j $(SIGNOFF_CORES) --out build/signoff/ci_early_srm_top
 	@$(RUN_LEVEL) LEVEL=srm_top d1_synth
-	signoff run signoff/srm_top_t0.toml --early build/srm_top_d1/synth.v -D lane_views=build/srm_lane/views \
+	signoff run signoff/srm_top_t0_queue.toml --early build/srm_top_d1/synth.v -D lane_views=build/srm_lane/views \
 	  -D xlate_views=build/srm_xlate/views -j $(SIGNOFF_CORES) --out build/signoff/ci_early_srm_top_t0
 
-# D0: the patched copies' design and bench groups at the top
-check_function_d0: d0_sources
-	signoff run signoff/srm_top_d0.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_function_d0
+# D0: the patched copy's design and bench groups at the top
+check_function_d0: queue_sources
+	signoff run signoff/srm_top_d0_queue.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_function_d0
 
 check: check_function check_function_d0 check_function_d1 check_function_e0
 	@$(RUN_LEVEL) LEVEL=srm_lane ci

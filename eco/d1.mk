@@ -224,9 +224,9 @@ own_scan_shift_d1:
 xcheck_d1: d1_sources
 	@XCHECK_DESIGN=$(CURDIR)/designs/srm_top_d1.json XCHECK_BENCH=$(D1_SRC)/tb/srm_xcheck_tb.sv $(XCHECK) d1_top
 
-# CI: the D1 copy's design and bench groups at the top
-check_function_d1: d1_sources
-	signoff run signoff/srm_top_d1.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_function_d1
+# CI: the design and bench groups at the top, on the D1 copy with the write queue
+check_function_d1: queue_sources
+	signoff run signoff/srm_top_d1_queue.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_function_d1
 
 # The metal-only check must stop on D0's top, which added cells to C0's
 test_d1_checks:

@@ -466,6 +466,8 @@ own_checks_e0:
 	@failed=""; \
 	  for chip in d1 t0; do $(MAKE) --no-print-directory own_chip_e0 E0_CHIP=$$chip || failed="$$failed own_chip_e0/$$chip"; done; \
 	  $(RUN_LEVEL) LEVEL=srm_lane_e0 -o detail_place check_floorplan || failed="$$failed check_floorplan/srm_lane_e0"; \
+	  $(MAKE) --no-print-directory own_floorplan_level-srm_lane_e0 FIGURES_DEF=$(CURDIR)/$(E0_FINAL_srm_lane).def \
+	    || failed="$$failed own_floorplan/srm_lane_e0"; \
 	  $(RUN_LEVEL) LEVEL=srm_xlate -o e0_final e0_instance_diff e0_wiring $(E0_LAYOUT) || failed="$$failed e0_changes/srm_xlate"; \
 	  for level in srm_lane srm_xlate; do \
 	    $(RUN_LEVEL) LEVEL=$$level own_clock_slew || failed="$$failed own_clock_slew/$$level"; done; \

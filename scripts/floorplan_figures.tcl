@@ -8,6 +8,8 @@ set level [expr {[info exists ::env(FLOORPLAN_TARGET)] ? $::env(FLOORPLAN_TARGET
 set utilization_margin 1.0
 set targets {
   srm_lane  {utilization 52}
+  srm_lane_queue {utilization 52}
+  srm_lane_e0 {utilization 52}
   srm_xlate {utilization 54}
   srm_top   {max_channel 12.0 aspect 2.0 aspect_margin 0.2 strip 23.7 strip_margin 3.0}
   srm_top_t0 {max_channel 12.0 outline {200.0 372.0} rows {south R0 north MX}}
