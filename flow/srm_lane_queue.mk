@@ -23,6 +23,15 @@ export PLACE_SPARE_SHARE_PCT = 1.4
 export PLACE_SPARE_LIMIT_PCT = 2
 export PLACE_SPARE_BIN = 20
 
+# CLOCK TREE
+# The port registers behind a clock gate (the update registers) are brought to the registers' mean, which
+# the top's 30 ps limit on port registers needs: behind the gate as the tree builder hung it they were 18 ps
+# late at SS, and 33 ps from the block's flat mean in A0's chip (run Q1).
+CLOCK_TREE_TCL = $(SCRIPTS_DIR)/port_gate_tree.tcl
+CLOCK_TREE_INPUTS = $(SCRIPTS_DIR)/clock_tree.tcl
+export CTS_PORT_GATE_MARGIN = 8
+export CTS_PORT_GATE_CANDIDATES = 8
+
 # TIMING REPAIR
 # The layout serves the 925 MHz steppings, so setup keeps a margin for the routed wires alone. Hold aims 2 ps
 # higher than A0's lane, whose margin of 10 ps left 8.6 ps at FF on the queue's netlist once routed (run H1).
