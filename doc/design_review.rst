@@ -16,8 +16,9 @@ RV8 from a reading of release 1.0, and RV9 to RV11 from a reading of release
 1.1. D1 to D4 come from a reading of the plan for stepping D0 (the
 ``ECC_ERROR`` change and spare gates) before its first script. The rows of
 stepping D1 and of release 1.2 are in section Stepping D1, those of the T0
-derivative and of release 1.3 in section T0 derivative, and those of stepping
-E0 and of release 1.4 in section Stepping E0.
+derivative and of release 1.3 in section T0 derivative, those of stepping
+E0 and of release 1.4 in section Stepping E0, and those of the write queue
+in every stepping in section Write queue in A0 to T0.
 
 Short names in the last column (workload, append and so on) are runs of the
 top testbench ``srm_tb``. The other entries are runs of the flow, of sign-off,
@@ -674,3 +675,67 @@ check and pulse check run as listed.
        rate measured); run V7, release 1.5: the whole run in 4 h 2 min,
        within the target; make's order gives the chain of tops priority only
        in part (D1's top waited 37 minutes for a job)
+
+Write queue in A0 to T0
+=======================
+
+Rows WQ1 to WQ5 come from a review of the plan to put the lane's write queue
+into every stepping from A0 to T0 (Derwent-SRM plan, section Write queue in
+A0 to T0), made against the specification, the plan and the first layout
+and sign-off run of the write-queue lane. The runs are recorded as run Q1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - WQ1
+     - The first write-queue lane put its update registers, behind the
+       output clock gate, 18 to 24 ps after its registers' mean at SS
+       (``lupd_data[17]`` at 197.7 ps against 174.2 ps). In A0's chip they
+       reached 32.8 ps from the block's flat mean, over the 30 ps limit on
+       port registers (A0's lane: 9.9 ps inside the lane).
+     - serious
+     - The lane's flow hangs every clock gate whose port registers' mean is
+       more than 8 ps from the registers' mean on the ungated tree net that
+       brings it nearest. The output gate's 97 registers moved from 190.5 to
+       163.7 ps against 172.0 ps at the placed stage.
+     - own clock-arrival check of every chip (``own_chip_queue``)
+   * - WQ2
+     - Mutants 2 and 93 in the queue's order bit survived the bench: no case
+       queued one line twice while the bank's port was held by reads.
+       Mutant 2 then reverses the entries, so a read of the line takes the
+       older word and the bank keeps the older line.
+     - serious
+     - Bench case ``queued_line_cases`` in the latency run; it fails on
+       mutant 2 with an update mismatch at cycle 3711. Mutant 93 changes the
+       order bit only where nothing reads it, and is proved equivalent.
+     - latency run; ``make mutant_proofs`` items ``queue-93`` and
+       ``queue-2``
+   * - WQ3
+     - The interface's opening named the lane rate as a feature of E0 alone.
+     - minor
+     - The opening now names only E0's SRAM clock gating; the rate holds for
+       every stepping.
+     - Derwent-SRM interface, opening and section Throughput and latency
+   * - WQ4
+     - B0's top configuration reads A0's translation run, timed at
+       1219.5 ps, for its levels check, so no run of its own judges B0's
+       translation at 1176.5 ps with the write-queue lane.
+     - minor
+     - B0's translation is A0's layout byte for byte, and its own B0 run
+       (run E1) met 1176.5 ps; that run stands on the frozen check's known
+       fault. Its timing at 1176.5 ps inside the chip is judged by the B0
+       top's run on its views and by flat timing. Listed in the README.
+     - ``srm_top_b0_queue``; own flat timing of chip B0
+   * - WQ5
+     - The integration notes gave the lane 28 spare groups spread over the
+       rows, D0's figure, while the write-queue lane has 30 groups placed in
+       20 um bins of its logic column.
+     - minor
+     - The notes now give the write-queue lane's spares for every stepping.
+     - Derwent-SRM integration notes, section Spare gates

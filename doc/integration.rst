@@ -20,6 +20,13 @@ routed D0 top, rewiring D0's spare gates so that ``STATUS[2]`` reads
 partitions. The block's ports, word formats and registers are specified in
 Derwent-SRM interface, and its internal structure in Derwent-SRM plan.
 
+Every stepping from A0 to T0 takes one lane layout with the lane's write
+queue, which keeps a lane at one range a cycle when its ranges alternate
+between its two banks. It is laid out inside A0's lane abstract (the same
+die, pins and pin order) and signed off at 925 MHz, and every top is signed
+off again on it as released. A chip that placed an earlier delivery replaces
+the lane's GDS, LEF and Liberty and keeps the top and translation.
+
 Pins and outline
 ================
 
@@ -229,9 +236,11 @@ Spare gates
 D0 holds spare gates at every level for a later fix in metal alone: groups of
 a NAND2, a NOR2, an AOI21, an AO22 (with the group's inverter on its select, a
 2:1 mux), an inverter and a buffer around a TIELO cell, named ``spare_*``,
-inputs tied low and outputs open. The lane has 28 groups, translation 30 and
-the top 28, about 1.5% of each level's instances, spread over the standard-cell
-rows. There are no spare flops. The spares' places are listed in each level's
+inputs tied low and outputs open. Translation has 30 groups and the top 28,
+about 1.5% of each level's instances, spread over the standard-cell rows. The
+write-queue lane, which every stepping from A0 to T0 takes, has 30 groups
+(1.36% of its instances), placed in 20 um bins of its logic column in
+proportion to the cells there. There are no spare flops. The spares' places are listed in each level's
 ``reports/spares.txt`` of the build.
 
 D1 uses three spares of the top, all in group ``spare_g18`` at x 166.0 um,
@@ -253,11 +262,11 @@ stays in place with no load. The partitions' spares are not touched.
      - translation
      - top
    * - groups
-     - 28
+     - 30
      - 30
      - 28
-   * - cells in D0
-     - 196
+   * - cells
+     - 210
      - 210
      - 196
    * - used by D1
@@ -265,7 +274,7 @@ stays in place with no load. The partitions' spares are not touched.
      - 0
      - 3 (NAND2, NOR2, AO22)
    * - left after D1
-     - 196
+     - 210
      - 210
      - 193
 
@@ -345,11 +354,11 @@ TT and FF), each written from the routed partition in a session of its own,
 so that a view holds its own corner's delays, and without a driving cell on
 the ports, which the top's own cells drive. Each view also records its
 registers' mean clock latency, from which the top's tree clocks the
-partition's pin. The views of each stepping come from that stepping's
-routed partitions. C0's and D0's views are written from the parasitics of the
-partitions' own sign-off runs, so that the top times each partition as its
-sign-off did. D1 has no partition layouts of its own, and its top is timed
-with D0's views. Flat timing of the whole block (all levels' netlists and
+partition's pin. Every stepping from A0 to T0 times its lanes with the
+write-queue lane's views, written from the lane's routed layout by the flow.
+Translation's views come from each stepping's own translation layout. C0's
+and D0's are written from the parasitics of translation's own sign-off runs,
+so that the top times it as its sign-off did, and D1 and T0 take D0's. Flat timing of the whole block (all levels' netlists and
 parasitics) agrees with the top's sign-off on the views and is run with
 every release.
 
@@ -360,7 +369,10 @@ Each stepping is handed over with the views below, for every level
 (``srm_top``, ``srm_xlate`` and ``srm_lane``). ``make handoff`` builds them
 from the routed databases into one folder per stepping, with a manifest that
 names each file. D1's and T0's folders hold the top alone, since their partitions
-are D0's and are taken from D0's folder. E0's folder holds its two partitions and
+are D0's and are taken from D0's folder. The ``queue`` folder holds the
+write-queue lane, which every stepping from A0 to T0 takes in place of the
+lane in its own folder, and each of those steppings' tops with views written
+again on it. E0's folder holds its two partitions and
 both chips' tops (``srm_top_e0``, D1's layout, and ``srm_top_t0_e0``, T0's), whose
 views are written again on the E0 partitions' views.
 
@@ -495,10 +507,8 @@ E0 stepping
 ===========
 
 E0 is D1's function for both chips with less power: every SRAM's clock is
-gated by its chip enable inside the partitions. Its lanes also take a write
-queue, so that a lane whose ranges alternate between its two banks keeps one
-range a cycle (Derwent-SRM interface, section Throughput and latency).
-Translation is an ECO on its D0 layout; the lane is laid out again inside
+gated by its chip enable inside the partitions. Translation is an ECO on its
+D0 layout. E0's lane is the write-queue lane with the gates, laid out inside
 D0's lane abstract, with D0's die, pins and pin order. Nothing changes at the
 block's pins. Ports, budgets, resets, registers and the ``ID`` are D1's, and
 the tops' layouts are D1's and T0's as released in 1.4, byte for byte. Only
@@ -534,6 +544,6 @@ translation's segment macros.
 The equivalence proofs compare E0's layouts with the synthesis of E0's RTL,
 with the SRAMs as black boxes whose clock input now comes through a gate. So
 E0's function equal to D1's rests on the bench and the gate-level runs, which
-pass with E0's lane-rate case added, and on the wrapper's argument: a macro whose chip enable is
+pass with the lane-rate case, and on the wrapper's argument: a macro whose chip enable is
 low changes nothing, clocked or not. In scan shift every SRAM is clocked in
 every cycle, as in D1.

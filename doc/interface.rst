@@ -15,10 +15,9 @@ Steppings A0, B0 and C0 share one function. Stepping D0 adds the
 poisoned line and reopen it without the scheduler's help. Stepping D1 adds
 ``STATUS.ecc_error`` and a new ``ID`` value, so that one poll of ``STATUS``
 shows a poisoned-line report. Stepping E0 has D1's function, registers and
-``ID``, stops each SRAM's clock in cycles that do not access it (see Power),
-and holds a lane's rate when its ranges alternate between its two banks (see
-Throughput and latency). Where this document gives no stepping, a statement
-holds for all six.
+``ID``, and stops each SRAM's clock in cycles that do not access it (see
+Power). Where this document gives no stepping, a statement holds for all
+six.
 A feature marked D0 is also in D1 and E0.
 
 Conventions
@@ -853,12 +852,6 @@ transfer edge. Derwent-SRM is idle when no update is outstanding and no SACK
 block or append-port word has been transferred in the last 20 cycles. Traffic
 that stays on one bank runs at no less than half the SACK rate, and at the
 full rate while it stays on one connection.
-
-A0 to T0 meet the SACK port and lane figures only while ranges to different
-connections spread over the banks. There a lane whose ranges alternate
-between its two banks takes 0.80 ranges a cycle, 0.67 when they come in pairs
-to one connection, and split blocks whose two ranges go to the two banks of
-one lane pass at 0.39 blocks a cycle.
 
 Power
 =====

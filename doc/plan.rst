@@ -179,9 +179,6 @@ write of it. When a lane's ranges alternate between its two banks, singly or
 in runs to one connection, the queue never needs more than its two entries
 (an exhaustive search of the issue orders), so the lane issues every cycle.
 Ranges that stay on one bank across connections run at one every two cycles.
-The lanes of A0 to T0 have no write queue. There W writes exactly four cycles
-after issue, and a read waits for a cycle in which its bank has no write,
-which holds ranges that alternate between the banks to 0.80 a cycle.
 
 An open connection issues under the same rule as a range, ignores its read
 data and builds the fresh line in M. A range right behind it gets that line through the loop,
@@ -863,6 +860,32 @@ level, and nothing else.
   register for the timing check, and a clocked one adds sinks to trees that
   the partitions freeze.
 
+Write queue in A0 to T0
+=======================
+
+The lane RTL of A0 to T0 is one, and its write queue (see Lane pipeline) is
+a change to it after the freeze. It goes on a copy of each stepping's
+sources as one patch, after that stepping's own, so the frozen RTL and
+scripts stay as they are.
+
+* The queue adds registers, so no ECO can carry it. The lane is laid out once
+  more by the flow, inside A0's lane abstract: the die, pins, pin order, grid
+  and macro places that every later stepping kept. The released tops then
+  take it with no change of their own, and their sign-off configurations are
+  run again on its views and GDS with each stepping's own translation.
+* One layout serves every stepping, so it is closed and signed off at the
+  shortest period of them, C0's 1081.1 ps. The lane's port budgets are shares
+  of the period, so each budget inside the lane is shorter there than at
+  820 or 850 MHz. It carries D0's spare groups, since D0 to T0 keep spares
+  at every level.
+* The die is held, so the lane fills its free core area above the
+  specification's 52%: the queue's two 256-bit entries, their line and bank
+  registers and muxes add 535 flops and about 2,200 cells to the synthesized
+  lane (11,296 in A0). The floorplan check holds it to 52% and fails, and
+  the miss is listed with its figure.
+* B0's rounds changed no instance at any level, so B0's top and translation
+  are A0's layouts, and C0's top is A0's too.
+
 T0 outline
 ==========
 
@@ -941,12 +964,12 @@ E0 outline
 ==========
 
 E0 has D1's function, clocks, registers and ``ID``, and D1's and T0's tops as
-released. Only the partitions change. Each SRAM's clock is gated by its chip
-enable (Derwent-SRM interface, section Power), and the lane takes the write
-queue of Lane pipeline. Translation is an ECO on its routed D0 layout. The
-queue adds registers, so the lane is laid out again from the E0 RTL inside
-D0's lane abstract: the same die, pins, grid and macro places, so that the
-released tops take it unchanged.
+released. Only the partitions change: each SRAM's clock is gated by its chip
+enable (Derwent-SRM interface, section Power). Translation is an ECO on its
+routed D0 layout. E0's lane RTL is the write-queue lane of A0 to T0 with the
+gates, and it is laid out as that lane is, inside D0's lane abstract: the
+same die, pins, grid and macro places, so that the released tops take it
+unchanged.
 
 Power
 -----

@@ -4,8 +4,9 @@ related_clocks = [["clk", "axi_clk"]]
 
 [vars]
 period = "1176.5"
-# The partitions' sign-off runs, which the levels check reads: the lane's write-queue layout and
-# translation as A0's, which B0's round left as it was
+# The partitions' sign-off runs, which the levels check reads: the lane's write-queue layout, and A0's
+# translation run on the layout that B0's round left as it was. B0's own translation run, which met
+# 1176.5 ps, stops on the frozen check's known fault.
 lane_run = "build/signoff/srm_lane_queue"
 xlate_run = "build/signoff/srm_xlate"
 # The partitions' views; CI, which builds neither, gives A0's to the early run, whose ports are the same
@@ -107,7 +108,7 @@ reason = "no writable register has a bit above 20 (CONTROL holds bit 0, ECC_INJE
 [power]
 # The partitions' power on the workload at TT, since a run of the top otherwise counts only what their Liberty
 # views state: the lane's from the write-queue lane's sign-off run, translation's from its B0 sign-off run at
-# 850 MHz. The lane's run at 925 MHz overstates it at this stepping's clock.
+# 850 MHz (run E1). The lane's run at 925 MHz overstates it at this stepping's clock.
 macro_mw.srm_lane = 24.12
 macro_mw.srm_xlate = 42.23
 sources.VDD = [
