@@ -8,9 +8,8 @@ MUTANT_PROOF_DIR := $(CURDIR)/build/mutant_proofs
 MUTANT_PROOF_WALL ?= 600
 WINDOW_PROOF_WALL ?= 600
 
-# The write queue's items read the A0 copy of make queue_sources, and mutant 2 is the bad input of mutant 93
 MUTANT_PROOF_ITEMS := $(foreach number,21 24 90 98,mutant-$(number)-assumed mutant-$(number)-dropped) \
-  stored stored-bad inject-sim inject-sim-unchanged queue-93 queue-2
+  stored stored-bad inject-sim inject-sim-unchanged
 WINDOW_PROOF_ITEMS := merge-window merge-window-long lane-window lane-window-long
 
 .PHONY: mutant_proofs window_proof

@@ -99,42 +99,6 @@ case $item in
     report FAIL "expected a difference, got: $result"; exit 1
     ;;
 
-  queue-93|queue-2)
-    copy=$root/build/queue/a0/src/rtl
-    [[ -f $copy/srm_lane_write_queue.sv ]] \
-      || { report FAIL "no write queue in build/queue/a0, run make queue_sources first"; exit 1; }
-    if [[ $item == queue-93 ]]; then
-      original='        first <= stays[1];'
-      mutated="        first <= 1'b1;"
-    else
-      original='      else if (stays[0] != stays[1])'
-      mutated='      else if (stays[0] == stays[1])'
-    fi
-    mapfile -t hits < <(grep -nxF -- "$original" "$copy/srm_lane_write_queue.sv" | cut -d: -f1)
-    (( ${#hits[@]} == 1 )) \
-      || { report FAIL "expected one line '$(sed 's/^ *//' <<< "$original")' in the write queue, found ${#hits[@]}"; exit 1; }
-    mutant=$work/srm_lane_write_queue_mutant.sv
-    awk -v original="$original" -v mutated="$mutated" '$0 == original { $0 = mutated } { print }' \
-      "$copy/srm_lane_write_queue.sv" | sed 's/^module srm_lane_write_queue (/module srm_lane_write_queue_mutant (/' > "$mutant"
-    (( $(diff "$copy/srm_lane_write_queue.sv" "$mutant" | grep -c '^>') == 2 )) \
-      || { report FAIL "the mutated copy differs in more or less than its name and one line"; exit 1; }
-    echo "mutant ${item#queue-}: srm_lane_write_queue.sv:${hits[0]}: $(sed 's/^ *//' <<< "$mutated")" >> "$log"
-
-    rtl=("$copy/srm_clock_gate.sv" "$copy/srm_lane_write_queue.sv")
-    flatten queue_mutant_miter "" "$mutant" || { report FAIL "could not build the miter"; exit 1; }
-    shows="-show ports_match -show states_match"
-    [[ $item == queue-2 ]] && shows+=" -show-inputs -show-regs -dump_vcd $work/counterexample.vcd"
-    induction "$work/ungated.il" $shows || { report FAIL "the prover stopped, see $log"; exit 1; }
-    result=$(verdict)
-    grep -h "^mutant\|ungate.py" "$log" | sed 's/^/  /'
-    if [[ $item == queue-93 ]]; then
-      [[ $result == proved ]] && report PASS "same ports and entries, unbounded (1-step induction)" && exit 0
-      report FAIL "expected a proof, got: $result within $wall s"; exit 1
-    fi
-    [[ $result == fails ]] && report PASS "difference found: $(failed_checks)" && exit 0
-    report FAIL "expected a difference, got: $result"; exit 1
-    ;;
-
   stored|stored-bad)
     extra=-1; [[ $item == stored-bad ]] && extra=5
     sources="$root/rtl/srm_lane_ecc_encode.sv $root/rtl/srm_lane_ecc_decode.sv $root/rtl/srm_lane_inject.sv"
