@@ -712,10 +712,9 @@ and sign-off run of the write-queue lane. The runs are recorded as run Q1.
        older word and the bank keeps the older line.
      - serious
      - Bench case ``queued_line_cases`` in the latency run; it fails on
-       mutant 2 with an update mismatch at cycle 3711. Mutant 93 changes the
-       order bit only where nothing reads it, and is proved equivalent.
-     - latency run; ``make mutant_proofs`` items ``queue-93`` and
-       ``queue-2``
+       mutant 2 with an update mismatch at cycle 3711, and on mutant 93.
+     - latency run; the lane's mutant check in run Q1 lists no survivor in
+       the write queue
    * - WQ3
      - The interface's opening named the lane rate as a feature of E0 alone.
      - minor

@@ -459,6 +459,17 @@ netlists were not kept have no size figure.
      - 0
      - as earlier runs
      - as earlier runs
+   * - Q1
+     - ``srm_lane_queue``
+     - write-queue lane for A0 to T0, laid out twice in A0's lane abstract (the second with the output gate
+       hung at the registers' mean) and signed off, recorded
+     - +73.7 at 1081.1 (first layout +73.5)
+     - 0
+     - +8.3 FF (first layout +9.9)
+     - 5 gcell edges at global route
+     - 0
+     - 13,514
+     - 16,855
 
 R1 to R3 and R7 rows give the flow's own routed timing; R4, R6 and A0 setup
 at 1219.5 ps and hold come from the whole sign-off runs, setup at 1176.5 ps
@@ -487,6 +498,8 @@ partitions), ``g3_e0_signoff.rst`` (E0's four configurations signed off),
 ``v6_release_attempt.rst`` (the first whole run with E0, stopped, not a release),
 ``v7_release.rst`` (the release run of release 1.5, every configuration of the
 seven steppings with the release bars), ``h1_e0_lane_queue.rst`` (H1 and H2:
-the lane's write queue, its layout and E0 signed off again).
+the lane's write queue, its layout and E0 signed off again),
+``q1_queue_a0_t0.rst`` (Q1: the write queue in A0 to T0, its lane layout
+and the tops signed off again).
 ``signoff.csv`` holds the figures of the whole runs, written by
 ``signoff run --record``.

@@ -87,6 +87,26 @@ srm_lane_e0,setup_slack_ns,0.073284
 srm_lane_e0,synth_cells,13531
 srm_lane_e0,timed_endpoints,11934
 srm_lane_e0,wire_length_um,187225
+srm_lane_queue,bench_cycles,6971
+srm_lane_queue,bench_idle_latency_cycles,15
+srm_lane_queue,bench_lane_rate_pairs,1
+srm_lane_queue,bench_lane_rate_single,1
+srm_lane_queue,bench_lane_rate_split,0.512
+srm_lane_queue,bench_sack_lost_cycles,0
+srm_lane_queue,bench_stream_end_ns,7361
+srm_lane_queue,bench_stream_start_ns,1957
+srm_lane_queue,cell_area_um2,2448.8
+srm_lane_queue,core_area_um2,3605.2
+srm_lane_queue,die_area_um2,10103.4
+srm_lane_queue,excepted_endpoints,0
+srm_lane_queue,exceptions,2
+srm_lane_queue,hold_slack_ns,0.008344
+srm_lane_queue,period_ns,1.0811
+srm_lane_queue,power_mw,24.119
+srm_lane_queue,setup_slack_ns,0.073668
+srm_lane_queue,synth_cells,13514
+srm_lane_queue,timed_endpoints,11926
+srm_lane_queue,wire_length_um,190019
 srm_top,bench_cycles,6947
 srm_top,bench_idle_latency_cycles,15
 srm_top,bench_sack_lost_cycles,0
