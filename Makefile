@@ -695,6 +695,8 @@ handoff:
 	@scripts/handoff_manifest $(HANDOFF_DIR)/t0 T0 $(HANDOFF_COMMIT)
 	@$(MAKE) --no-print-directory handoff_e0
 	@scripts/handoff_manifest $(HANDOFF_DIR)/e0 E0 $(HANDOFF_COMMIT)
+	@$(MAKE) --no-print-directory handoff_queue
+	@scripts/handoff_manifest $(HANDOFF_DIR)/queue "A0 to T0 write queue" $(HANDOFF_COMMIT)
 
 # One level's files: folder, routed database without its suffix, views folder, SPEF, and settings for the SDC
 # session

@@ -522,16 +522,16 @@ the partitions' GDS, LEF and Liberty and keeps its top.
      - D1 / T0
      - E0
    * - lane
-     - 24.06 mW
+     - 24.12 mW (run Q1)
      - 16.32 mW (runs H1, H2)
    * - translation
      - 44.32 mW
      - 36.65 mW
    * - block, D1's top
-     - 142.58 mW
+     - 142.81 mW (run Q1)
      - 103.94 mW (run H2)
    * - block, T0's top
-     - 142.68 mW
+     - 142.91 mW (run Q1)
      - 104.03 mW (run H2)
 
 These figures are estimates. The SRAM power is the kit's Liberty clock energy

@@ -858,7 +858,7 @@ Power
 
 Each SRAM macro of the kit takes 1.345 pJ on every clock edge, whatever its
 chip enable, which is 2.49 mW a macro at 925 MHz and 62 mW for the 25 macros.
-In D1 that is over 40% of the block's power at the workload (142.58 mW), and
+In D1 that is over 40% of the block's power at the workload (142.81 mW), and
 a lane bank is read or written in only about a fifth of the cycles. From E0
 on, each SRAM is clocked only in cycles in which its chip enable is high, and
 in every cycle of scan shift. A macro with its chip enable low changes

@@ -175,6 +175,26 @@ srm_top_d0,setup_slack_ns,0.02911
 srm_top_d0,synth_cells,9414
 srm_top_d0,timed_endpoints,19636
 srm_top_d0,wire_length_um,152252
+srm_top_d0_queue,bench_cycles,6963
+srm_top_d0_queue,bench_idle_latency_cycles,15
+srm_top_d0_queue,bench_lane_rate_pairs,1
+srm_top_d0_queue,bench_lane_rate_single,1
+srm_top_d0_queue,bench_lane_rate_split,0.512
+srm_top_d0_queue,bench_sack_lost_cycles,0
+srm_top_d0_queue,bench_stream_end_ns,7361
+srm_top_d0_queue,bench_stream_start_ns,1957
+srm_top_d0_queue,cell_area_um2,2541.8
+srm_top_d0_queue,core_area_um2,72690.8
+srm_top_d0_queue,die_area_um2,74000
+srm_top_d0_queue,excepted_endpoints,0
+srm_top_d0_queue,exceptions,2
+srm_top_d0_queue,hold_slack_ns,0.007923
+srm_top_d0_queue,period_ns,1.0811
+srm_top_d0_queue,power_mw,142.812
+srm_top_d0_queue,setup_slack_ns,0.02911
+srm_top_d0_queue,synth_cells,9414
+srm_top_d0_queue,timed_endpoints,19636
+srm_top_d0_queue,wire_length_um,152252
 srm_top_d1,bench_cycles,6971
 srm_top_d1,bench_idle_latency_cycles,15
 srm_top_d1,bench_sack_lost_cycles,0
@@ -192,6 +212,26 @@ srm_top_d1,setup_slack_ns,0.029097
 srm_top_d1,synth_cells,9397
 srm_top_d1,timed_endpoints,19636
 srm_top_d1,wire_length_um,152358
+srm_top_d1_queue,bench_cycles,6971
+srm_top_d1_queue,bench_idle_latency_cycles,15
+srm_top_d1_queue,bench_lane_rate_pairs,1
+srm_top_d1_queue,bench_lane_rate_single,1
+srm_top_d1_queue,bench_lane_rate_split,0.512
+srm_top_d1_queue,bench_sack_lost_cycles,0
+srm_top_d1_queue,bench_stream_end_ns,7361
+srm_top_d1_queue,bench_stream_start_ns,1957
+srm_top_d1_queue,cell_area_um2,2541.8
+srm_top_d1_queue,core_area_um2,72690.8
+srm_top_d1_queue,die_area_um2,74000
+srm_top_d1_queue,excepted_endpoints,0
+srm_top_d1_queue,exceptions,2
+srm_top_d1_queue,hold_slack_ns,0.007827
+srm_top_d1_queue,period_ns,1.0811
+srm_top_d1_queue,power_mw,142.811
+srm_top_d1_queue,setup_slack_ns,0.029097
+srm_top_d1_queue,synth_cells,9397
+srm_top_d1_queue,timed_endpoints,19636
+srm_top_d1_queue,wire_length_um,152358
 srm_top_e0,bench_cycles,6971
 srm_top_e0,bench_idle_latency_cycles,15
 srm_top_e0,bench_lane_rate_pairs,1
@@ -212,6 +252,26 @@ srm_top_e0,setup_slack_ns,0.029097
 srm_top_e0,synth_cells,9397
 srm_top_e0,timed_endpoints,19636
 srm_top_e0,wire_length_um,152358
+srm_top_queue,bench_cycles,6947
+srm_top_queue,bench_idle_latency_cycles,15
+srm_top_queue,bench_lane_rate_pairs,1
+srm_top_queue,bench_lane_rate_single,1
+srm_top_queue,bench_lane_rate_split,0.512
+srm_top_queue,bench_sack_lost_cycles,0
+srm_top_queue,bench_stream_end_ns,8290
+srm_top_queue,bench_stream_start_ns,2197
+srm_top_queue,cell_area_um2,2508.04
+srm_top_queue,core_area_um2,72690.8
+srm_top_queue,die_area_um2,74000
+srm_top_queue,excepted_endpoints,0
+srm_top_queue,exceptions,2
+srm_top_queue,hold_slack_ns,0.008132
+srm_top_queue,period_ns,1.2195
+srm_top_queue,power_mw,139.514
+srm_top_queue,setup_slack_ns,0.134928
+srm_top_queue,synth_cells,9361
+srm_top_queue,timed_endpoints,19536
+srm_top_queue,wire_length_um,148271
 srm_top_t0,bench_cycles,6971
 srm_top_t0,bench_idle_latency_cycles,15
 srm_top_t0,bench_sack_lost_cycles,0
@@ -249,6 +309,26 @@ srm_top_t0_e0,setup_slack_ns,0.023669
 srm_top_t0_e0,synth_cells,9397
 srm_top_t0_e0,timed_endpoints,19636
 srm_top_t0_e0,wire_length_um,173153
+srm_top_t0_queue,bench_cycles,6971
+srm_top_t0_queue,bench_idle_latency_cycles,15
+srm_top_t0_queue,bench_lane_rate_pairs,1
+srm_top_t0_queue,bench_lane_rate_single,1
+srm_top_t0_queue,bench_lane_rate_split,0.512
+srm_top_t0_queue,bench_sack_lost_cycles,0
+srm_top_t0_queue,bench_stream_end_ns,7361
+srm_top_t0_queue,bench_stream_start_ns,1957
+srm_top_t0_queue,cell_area_um2,2626.82
+srm_top_t0_queue,core_area_um2,73113.6
+srm_top_t0_queue,die_area_um2,74400
+srm_top_t0_queue,excepted_endpoints,0
+srm_top_t0_queue,exceptions,2
+srm_top_t0_queue,hold_slack_ns,0.005811
+srm_top_t0_queue,period_ns,1.0811
+srm_top_t0_queue,power_mw,142.907
+srm_top_t0_queue,setup_slack_ns,0.023669
+srm_top_t0_queue,synth_cells,9397
+srm_top_t0_queue,timed_endpoints,19636
+srm_top_t0_queue,wire_length_um,173153
 srm_xlate,bench_cycles,6947
 srm_xlate,bench_idle_latency_cycles,15
 srm_xlate,bench_sack_lost_cycles,0
