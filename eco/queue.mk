@@ -233,10 +233,13 @@ own_checks_queue:
 .PHONY: handoff_queue handoff_queue_lane queue_top_views handoff_queue_top
 
 QUEUE_HANDOFF_DIR = $(HANDOFF_DIR)/queue
+QUEUE_LANE_VIEWS = $(CURDIR)/build/srm_lane_queue/views
+# The SPEF stands on the call's first line, as E0's does
+QUEUE_LANE_SPEF = $(QUEUE_LANE_RUN)/parasitics/SS.spef
 handoff_queue_lane:
 	@test "$(LEVEL)" = srm_lane || { echo "handoff_queue_lane is the lane's: make handoff_queue_lane-srm_lane" >&2; exit 1; }
-	@$(call handoff_copy,$(QUEUE_HANDOFF_DIR)/srm_lane,$(CURDIR)/$(QUEUE_LANE_FINAL),$(CURDIR)/build/srm_lane_queue/views,\
-	  $(QUEUE_LANE_RUN)/parasitics/SS.spef,CLOCK_PERIOD=1081.1)
+	@$(call handoff_copy,$(QUEUE_HANDOFF_DIR)/srm_lane,$(CURDIR)/$(QUEUE_LANE_FINAL),$(QUEUE_LANE_VIEWS),$(QUEUE_LANE_SPEF),\
+	  CLOCK_PERIOD=1081.1)
 	@for corner in SS TT FF; do \
 	  cp $(QUEUE_LANE_RUN)/parasitics/$$corner.spef $(QUEUE_HANDOFF_DIR)/srm_lane/srm_lane_$$corner.spef; done
 
