@@ -125,9 +125,134 @@ twice while reads held the bank's port. The latency run now has that case
 cycle 3711; the second run's survivors are the four of earlier lanes (22,
 25, 91 and 105).
 
+Tops
+----
+
+Every released top is signed off again as it is, its GDS merged with the
+write-queue lane, on the lane's run and views and its own stepping's
+translation (``make queue_top``), two runs at a time on 7 cores each. B0's
+rounds changed no instance, so B0 names A0's top and translation layouts, and
+C0's top is A0's with C0's translation. The top RTL, synthesis and DEFs are
+the released ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - period
+     - setup / hold (released)
+     - setup / hold (Q1)
+     - power (released / Q1)
+     - verdict
+   * - ``srm_top_queue`` (A0)
+     - 1219.5 ps
+     - +134.9 / +8.1 ps
+     - +134.9 / +8.1 ps
+     - 134.12 / 139.51 mW
+     - PASS
+   * - ``srm_top_b0_queue``
+     - 1176.5 ps
+     - +119.9 / +8.1 ps
+     - +119.9 / +8.1 ps
+     - 136.58 / 140.50 mW
+     - OPEN (frozen)
+   * - ``srm_top_c0_queue``
+     - 1081.1 ps
+     - +54.9 / +8.1 ps
+     - +54.9 / +8.1 ps
+     - 142.51 / 142.74 mW
+     - OPEN (frozen)
+   * - ``srm_top_d0_queue``
+     - 1081.1 ps
+     - +29.1 / +7.9 ps
+     - +29.1 / +7.9 ps
+     - 142.58 / 142.81 mW
+     - PASS
+   * - ``srm_top_d1_queue``
+     - 1081.1 ps
+     - +29.1 / +7.8 ps
+     - +29.1 / +7.8 ps
+     - 142.58 / 142.81 mW
+     - PASS
+   * - ``srm_top_t0_queue``
+     - 1081.1 ps
+     - +23.7 / +5.8 ps
+     - +23.7 / +5.8 ps
+     - 142.68 / 142.91 mW
+     - PASS
+
+.. code-block:: text
+
+   SIGNOFF PASS srm_top_queue: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   OPEN  frozen       0 of 1 items passed, 20 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   SIGNOFF OPEN srm_top_b0_queue (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF OPEN srm_top_c0_queue (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS srm_top_d0_queue: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS srm_top_d1_queue: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS srm_top_t0_queue: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+B0's and C0's tops stop only on the frozen check, which refuses a start
+equal to the final layout (signoff 1.6d); this was the first try of those
+``tool:`` rows since release 1.5.
+
+The tops' worst paths are their own, so setup and hold stay as released.
+Power rises by four times the lane's difference: 24.12 mW against 22.77 mW
+(A0, at 820 MHz) and 24.06 mW (C0's lane at 925 MHz). Every bench gives the
+lane-rate case 1.000 / 1.000 / 0.512 with no lost SACK cycle and an idle
+latency of 15 cycles.
+
+Own checks of each chip (``make own_chip_queue``), on the sign-off runs'
+netlists and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip
+     - flat setup SS / hold FF
+     - port registers from the flat mean (limit 30 ps)
+     - IR sums, top + translation / lane
+   * - A0
+     - +123.3 / +8.1 ps
+     - 28.4 ps (translation)
+     - 1.92% / 1.91%
+   * - B0
+     - +80.4 / +8.1 ps
+     - 28.4 ps (translation)
+     - 1.95% / 1.94%
+   * - C0
+     - +3.2 / +8.1 ps
+     - 28.4 ps (translation)
+     - 2.08% / 2.01%
+   * - D0
+     - +3.2 / +7.9 ps
+     - 28.7 ps (translation)
+     - 2.08% / 2.01%
+   * - D1
+     - +3.2 / +7.8 ps
+     - 28.7 ps (translation)
+     - 2.08% / 2.01%
+   * - T0
+     - +3.2 / +5.5 ps
+     - 29.0 ps (translation)
+     - 2.04% / 1.97%
+
+SLVT (lane 10.9%, translation and top as released), scan shift through every
+chain and the clock slew at every clock pin passed for every chip. The
+lane's registers now arrive about 4 ps later than A0's lane's (173.8 against
+169.8 ps in the views at SS), which moves the block's flat mean; translation's
+port registers, unchanged, sit 28.4 to 29.0 ps from it against 24.9 to
+25.5 ps before.
+
 Left open
 ---------
 
 - The lane fills 62.2% of its free core area against the specification's
   52%, as E0's does, since the die is held for the released tops. Both
   floorplan checks fail on it, and ``signoff/pending`` lists it.
+- Translation's port registers have 1.0 to 1.6 ps left of the 30 ps limit.
+- The own checks ran chip by chip (``own_chip_queue``), with the lane's
+  clock slew, floorplan checks, four-state runs, lane-rate case and
+  queue-depth search run on their own; ``make own_checks_queue``, which runs
+  them all, did not run as one.
+- E0's configurations were not signed off again with the queued-line case.

@@ -141,6 +141,26 @@ srm_top_b0,setup_slack_ns,0.119878
 srm_top_b0,synth_cells,9361
 srm_top_b0,timed_endpoints,19536
 srm_top_b0,wire_length_um,148271
+srm_top_b0_queue,bench_cycles,6947
+srm_top_b0_queue,bench_idle_latency_cycles,15
+srm_top_b0_queue,bench_lane_rate_pairs,1
+srm_top_b0_queue,bench_lane_rate_single,1
+srm_top_b0_queue,bench_lane_rate_split,0.512
+srm_top_b0_queue,bench_sack_lost_cycles,0
+srm_top_b0_queue,bench_stream_end_ns,7991
+srm_top_b0_queue,bench_stream_start_ns,2118
+srm_top_b0_queue,cell_area_um2,2508.04
+srm_top_b0_queue,core_area_um2,72690.8
+srm_top_b0_queue,die_area_um2,74000
+srm_top_b0_queue,excepted_endpoints,0
+srm_top_b0_queue,exceptions,2
+srm_top_b0_queue,hold_slack_ns,0.008132
+srm_top_b0_queue,period_ns,1.1765
+srm_top_b0_queue,power_mw,140.498
+srm_top_b0_queue,setup_slack_ns,0.119878
+srm_top_b0_queue,synth_cells,9361
+srm_top_b0_queue,timed_endpoints,19536
+srm_top_b0_queue,wire_length_um,148271
 srm_top_c0,bench_cycles,6947
 srm_top_c0,bench_idle_latency_cycles,15
 srm_top_c0,bench_sack_lost_cycles,0
@@ -158,6 +178,26 @@ srm_top_c0,setup_slack_ns,0.054934
 srm_top_c0,synth_cells,9361
 srm_top_c0,timed_endpoints,19536
 srm_top_c0,wire_length_um,148271
+srm_top_c0_queue,bench_cycles,6947
+srm_top_c0_queue,bench_idle_latency_cycles,15
+srm_top_c0_queue,bench_lane_rate_pairs,1
+srm_top_c0_queue,bench_lane_rate_single,1
+srm_top_c0_queue,bench_lane_rate_split,0.512
+srm_top_c0_queue,bench_sack_lost_cycles,0
+srm_top_c0_queue,bench_stream_end_ns,7352
+srm_top_c0_queue,bench_stream_start_ns,1949
+srm_top_c0_queue,cell_area_um2,2508.04
+srm_top_c0_queue,core_area_um2,72690.8
+srm_top_c0_queue,die_area_um2,74000
+srm_top_c0_queue,excepted_endpoints,0
+srm_top_c0_queue,exceptions,2
+srm_top_c0_queue,hold_slack_ns,0.008132
+srm_top_c0_queue,period_ns,1.0811
+srm_top_c0_queue,power_mw,142.742
+srm_top_c0_queue,setup_slack_ns,0.054934
+srm_top_c0_queue,synth_cells,9361
+srm_top_c0_queue,timed_endpoints,19536
+srm_top_c0_queue,wire_length_um,148271
 srm_top_d0,bench_cycles,6963
 srm_top_d0,bench_idle_latency_cycles,15
 srm_top_d0,bench_sack_lost_cycles,0
