@@ -57,8 +57,8 @@ translation. In every top's bench the lane-rate case gives 1.000 / 1.000 /
 it (0.810 / 0.679 / 0.419). That is not a release: no whole `make signoff`
 from a clean clone has run since 1.5, and E0's configurations were last
 signed off (H2) before the bench gained its queued-line case. CI (`.ci/run`)
-from a clean clone of bc5b260, sharing the machine with two top sign-off runs,
-passed in 1,521 s, over its 20-minute aim.
+from a clean clone of 3eb55f8, alone on the machine, passed in 1,315 s, over
+its 20-minute aim.
 
 Signed off, SIGNOFF PASS with every own check passing: the tops of A0, D0,
 D1 and T0 on the write-queue lane (run Q1), with translation as released
