@@ -151,9 +151,10 @@ timing and power are estimates, since the kit's SRAM views are typical only
   queued-line case; CI runs E0's design and bench groups with it.
 - Run Q1 ran the own checks chip by chip (`own_chip_queue`) and the lane's
   clock slew, floorplan checks, four-state runs, lane-rate case and
-  queue-depth search on their own, not as one `make own_checks_queue`, and
-  the write-queue hand-off (`make handoff_queue`) for the lane and D1's top
-  only.
+  queue-depth search on their own, not as one `make own_checks_queue`. The
+  write-queue hand-off ran as `handoff_queue_lane` and `handoff_queue_top`
+  for each of the six tops, with its manifest, not inside a whole
+  `make handoff`.
 - The configurations of the lane without the queue still run in
   `make signoff`, since the released tops and translation are rebuilt
   through their runs and views, although no stepping ships that lane.
